@@ -33,8 +33,8 @@ package ilv_pkg;
   localparam int MBIST_CMD_W = 16;
 
   // scan chains, declared here and stitched by the flow
-  localparam int SCAN_CHAINS_PART = 12;
-  localparam int SCAN_CHAINS_TOP = 6;
+  localparam int SCAN_CHAINS_PART = 14;
+  localparam int SCAN_CHAINS_TOP = 7;
   localparam int SCAN_CHAINS_TOTAL = PARTITIONS * SCAN_CHAINS_PART + SCAN_CHAINS_TOP;
 
   // LLR pass-through

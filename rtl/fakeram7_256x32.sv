@@ -1,0 +1,28 @@
+// Simulation model of the kit's 256x32 single-port SRAM
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] memory [0:255];
+
+  // A write cycle or an idle cycle leaves the output unknown, since the macro
+  // has no write-through and holds nothing.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= {32{1'bx}};
+    end
+    else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
