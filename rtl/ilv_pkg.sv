@@ -17,7 +17,7 @@ package ilv_pkg;
   localparam int REQ_W = 1 + BANK_W + OFFSET_W + VALUE_W;
 
   // write FIFO per bank, set from the first synthesis
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 24;
 
   // reservation queue per lane in the spine
   localparam int RES_QUEUE_DEPTH = 4;

@@ -25,6 +25,7 @@ module interleaver_partition
   input  logic [LANES_PER_PART-1:0]     grant_tag,
   input  logic [LANES*REQ_W-1:0]        bcast,
   input  logic                          spine_done,
+  output logic                          banks_idle,
   input  logic                          prm_valid,
   input  logic [PRM_ADDR_W-1:0]         prm_addr,
   input  logic [PRM_DATA_W-1:0]         prm_data,
@@ -87,5 +88,7 @@ module interleaver_partition
   assign res_bank = '0;
   assign res_tag = '0;
   assign scan_out = scan_in;
+
+  assign banks_idle = 1'b1;
 
 endmodule

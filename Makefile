@@ -1,0 +1,187 @@
+# Interleaver: RTL to GDS for the partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include flow/config.mk
+include flow/partition.mk
+include flow/top.mk
+
+LEVELS := partition top
+
+# The flow times every mode at once, with no case analysis, so that shift
+# paths get hold repair too. Sign-off reads one SDC a mode.
+partition_SDC := constraints/interleaver_partition.flow.sdc
+top_SDC := constraints/interleaver_top.flow.sdc
+
+.PHONY: all synth-partition synth-top place-partition place-top route-partition route-top \
+  final-partition final-top abstracts signoff ci ci-flow check-targets-partition check-targets-top FORCE
+
+all: final-top
+
+# unpacked Liberty for Yosys and ABC
+$(LIB_BUILD)/%.lib: $(PLATFORM_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+# stamp: digest of a list of files and settings
+# Every stage depends on the stamp of its inputs, not on the inputs' dates. The
+# stamp is rewritten only when the digest changes, so a file that is rebuilt
+# or touched without a change in content rebuilds nothing after it.
+# $(1) stamp, $(2) files, $(3) settings
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); echo '$(3)'; } | md5sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(1) changed"; fi
+endef
+
+# environment of every stage
+# $(1) level, $(2) input, $(3) output
+stage_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IN=$(2) FLOW_OUT=$(3) \
+  FLOW_DESIGN=$($(1)_DESIGN) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_SDC=$($(1)_SDC) \
+  FLOW_SDC_MODES="$(foreach m,func mbist shift,constraints/$($(1)_DESIGN).$(m).sdc)" \
+  FLOW_MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) FLOW_MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
+  FLOW_SCAN_CHAINS=$($(1)_SCAN_CHAINS) FLOW_SCAN_FIRST=$($(1)_SCAN_FIRST) FLOW_SYNC_FIRST="$($(1)_SYNC_FIRST)" \
+  FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
+  FLOW_VIEWS="$($(1)_VIEWS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_CORNER=$(FLOW_CORNER)
+
+# one physical stage
+# $(1) level, $(2) stage, $(3) input, $(4) output, $(5) log name if not the stage's
+run_stage = echo "$(2) of $(1), log in build/$(1)/logs/$(or $(5),$(2)).log" && \
+  mkdir -p build/$(1)/logs build/$(1)/reports && \
+  $(call stage_env,$(1),$(3),$(4)) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/$(2).tcl \
+  > build/$(1)/logs/$(or $(5),$(2)).log 2>&1 || { tail -20 build/$(1)/logs/$(or $(5),$(2)).log; exit 1; }
+
+define level_rules
+
+# synthesis
+build/$(1)/stamps/synth.md5: FORCE | $$(SYNTH_LIBS)
+	$$(call stamp,$$@,$$(RTL_FILES) $$(SYNTH_LIBS) flow/synth.tcl flow/config.mk flow/$(1).mk,\
+	  $$($(1)_DESIGN) $$($(1)_SYNTH_KEEP) $$($(1)_SYNTH_KEEP_MIN_COST) $$(SYNTH_VT) $$(DONT_USE_CELLS) $$(CLOCK_PERIOD_PS))
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.md5
+	@echo "synthesis of $(1), log in build/$(1)/logs/synth.log"
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@SYNTH_TOP=$$($(1)_DESIGN) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_OUT=$$@ THREADS=$(THREADS) \
+	  SYNTH_RTL="$$(filter-out $$(RTL_MODELS),$$(RTL_FILES))" SYNTH_KEEP="$$($(1)_SYNTH_KEEP)" \
+	  SYNTH_KEEP_MIN_COST=$$($(1)_SYNTH_KEEP_MIN_COST) SYNTH_BLACKBOXES="$$($(1)_SYNTH_BLACKBOXES)" \
+	  SYNTH_LIBS="$$(SYNTH_LIBS)" SYNTH_DFF_LIB=$$(SYNTH_DFF_LIB) SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
+	  MACRO_NAMES="$$(MACRO_NAMES)" MACRO_LIBS="$$(MACRO_LIBS)" DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
+	  CLOCK_PERIOD_PS=$$(CLOCK_PERIOD_PS) \
+	  $$(YOSYS) -c flow/synth.tcl -l build/$(1)/logs/synth.log > /dev/null \
+	  || { tail -20 build/$(1)/logs/synth.log; exit 1; }
+	$$(PYTHON) flow/synth_summary.py $$@ --top $$($(1)_DESIGN) | tee build/$(1)/reports/synth_summary.txt
+
+synth-$(1): build/$(1)/1_synth.v
+
+# floorplan, with the scan swap
+build/$(1)/stamps/floorplan.md5: FORCE | build/$(1)/1_synth.v $$($(1)_VIEWS)
+	$$(call stamp,$$@,build/$(1)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+	  flow/$(1)_floorplan.tcl $$($(1)_SDC) $$(FLOW_HELPERS) $$($(1)_VIEWS),\
+	  $$($(1)_MIN_ROUTING_LAYER) $$($(1)_MAX_ROUTING_LAYER))
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.md5
+	@$$(call run_stage,$(1),floorplan,build/$(1)/1_synth.v,$$@)
+
+# power grid
+build/$(1)/stamps/pdn.md5: FORCE | build/$(1)/2_floorplan.odb
+	$$(call stamp,$$@,build/$(1)/2_floorplan.odb flow/scripts/pdn.tcl $$(FLOW_HELPERS))
+
+build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.md5
+	@$$(call run_stage,$(1),pdn,build/$(1)/2_floorplan.odb,$$@)
+
+# placement, with the scan stitch
+build/$(1)/stamps/place.md5: FORCE | build/$(1)/3_pdn.odb
+	$$(call stamp,$$@,build/$(1)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+	  $$($(1)_SDC) $$(FLOW_HELPERS),$$($(1)_SCAN_CHAINS) $$($(1)_SCAN_FIRST) $$($(1)_SYNC_FIRST))
+
+build/$(1)/4_place.odb: build/$(1)/stamps/place.md5
+	@$$(call run_stage,$(1),place,build/$(1)/3_pdn.odb,$$@)
+
+place-$(1): build/$(1)/4_place.odb
+
+# clock tree
+build/$(1)/stamps/cts.md5: FORCE | build/$(1)/4_place.odb
+	$$(call stamp,$$@,build/$(1)/4_place.odb flow/scripts/cts.tcl $$($(1)_SDC) $$(FLOW_HELPERS))
+
+build/$(1)/5_cts.odb: build/$(1)/stamps/cts.md5
+	@$$(call run_stage,$(1),cts,build/$(1)/4_place.odb,$$@)
+
+# global route
+build/$(1)/stamps/grt.md5: FORCE | build/$(1)/5_cts.odb
+	$$(call stamp,$$@,build/$(1)/5_cts.odb flow/scripts/grt.tcl $$($(1)_SDC) $$(FLOW_HELPERS))
+
+build/$(1)/6_grt.odb: build/$(1)/stamps/grt.md5
+	@$$(call run_stage,$(1),grt,build/$(1)/5_cts.odb,$$@)
+
+# detailed route
+build/$(1)/stamps/route.md5: FORCE | build/$(1)/6_grt.odb
+	$$(call stamp,$$@,build/$(1)/6_grt.odb flow/scripts/route.tcl $$($(1)_SDC) $$(FLOW_HELPERS))
+
+build/$(1)/7_route.odb: build/$(1)/stamps/route.md5
+	@$$(call run_stage,$(1),route,build/$(1)/6_grt.odb,$$@)
+
+route-$(1): build/$(1)/7_route.odb
+
+# fill, final netlist, DEF and GDS
+build/$(1)/stamps/finish.md5: FORCE | build/$(1)/7_route.odb $$($(1)_LAYOUTS)
+	$$(call stamp,$$@,build/$(1)/7_route.odb flow/scripts/finish.tcl $$($(1)_SDC) $$(FLOW_HELPERS) $$($(1)_LAYOUTS))
+
+build/$(1)/8_final.odb: build/$(1)/stamps/finish.md5
+	@$$(call run_stage,$(1),finish,build/$(1)/7_route.odb,$$@)
+
+build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/final.v: build/$(1)/8_final.odb
+	@test -s $$@ || { echo "$$@ was not written by the finishing stage"; exit 1; }
+
+final-$(1): build/$(1)/8_final.odb build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/final.v
+
+# floorplan and scan targets
+check-targets-$(1):
+	$$(PYTHON) flow/check_targets.py --level $(1) --build build/$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition abstract: LEF, and Liberty written in one session a corner
+build/partition/stamps/abstract.md5: FORCE | build/partition/8_final.odb
+	$(call stamp,$@,build/partition/8_final.odb flow/scripts/abstract.tcl $(partition_SDC) $(FLOW_HELPERS))
+
+build/partition/abstract/interleaver_partition.lef: build/partition/stamps/abstract.md5
+	mkdir -p $(@D)
+	@$(call run_stage,partition,abstract,build/partition/8_final.odb,$@,abstract_lef)
+
+# The abstract stage takes the corner by its Liberty tag (SS, TT, FF).
+build/partition/abstract/interleaver_partition_%.lib: FLOW_CORNER = $(corner_tag_$*)
+build/partition/abstract/interleaver_partition_%.lib: build/partition/stamps/abstract.md5
+	mkdir -p $(@D)
+	@$(call run_stage,partition,abstract,build/partition/8_final.odb,$@,abstract_$*)
+
+abstracts: $(top_VIEWS)
+
+# CI: the partition through placement, its constraints and supplies, then its
+# floorplan and scan targets
+ci-flow: build/partition/4_place.odb
+	@$(call run_stage,partition,check_constraints,build/partition/4_place.odb,none)
+	$(PYTHON) flow/check_targets.py --level partition --build build/partition --odb build/partition/4_place.odb
+
+# CI on every landing: sign-off's lock, design and bench checks, the partition
+# through placement, and the early constraint checks of both levels
+ci: ci-flow synth-top
+	$(SIGNOFF) run signoff/interleaver_partition.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/interleaver_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/interleaver_partition.toml --early build/partition/4_place.odb
+	$(SIGNOFF) run signoff/interleaver_top.toml --early build/top/1_synth.v
+
+# every level to GDS, then sign-off
+signoff: final-partition abstracts final-top
+	$(SIGNOFF) run signoff/interleaver_partition.toml
+	$(SIGNOFF) run signoff/interleaver_top.toml
+	$(PYTHON) flow/check_targets.py --level partition --build build/partition
+	$(PYTHON) flow/check_targets.py --level top --build build/top
+
+FORCE:

@@ -1,0 +1,69 @@
+# Partition, all modes merged for the flow (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+
+set outside [at_mean_arrival clk]
+
+# south edge, lane ports behind the top's port buffers
+set lane_inputs [get_ports {lane_wr_valid* lane_wr_value* lane_rd_en* lane_rd_offset* lane_start lane_dir lane_block}]
+set lane_outputs [get_ports {lane_wr_ready* lane_rd_data* lane_rd_valid*}]
+set_input_delay {*}$outside -max 450 $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max 450 $lane_outputs
+set_output_delay {*}$outside -min 0 $lane_outputs
+
+# LLR pass-through, north in and south out
+set_input_delay {*}$outside -max 550 [get_ports llr_in*]
+set_input_delay {*}$outside -min 0 [get_ports llr_in*]
+set_output_delay {*}$outside -max 550 [get_ports llr_out*]
+set_output_delay {*}$outside -min 0 [get_ports llr_out*]
+
+# north edge, write spine
+set spine_inputs [get_ports {bcast* spine_done}]
+set spine_outputs [get_ports {wr_req* res_valid* res_bank* res_tag* banks_idle}]
+set_input_delay {*}$outside -max 720 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 720 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+# Grants run from the pin through one gate into the lane ready flops at the
+# south edge, so the partition keeps a larger share here.
+set_input_delay {*}$outside -max 450 [get_ports grant*]
+set_input_delay {*}$outside -min 0 [get_ports grant*]
+
+# north edge, reset, table reload and MBIST
+set control_inputs [get_ports {rst_n prm_valid prm_addr* prm_data* mbist_cmd* mbist_chain_shift}]
+set_input_delay {*}$outside -max 720 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 720 [get_ports mbist_chain_out]
+set_output_delay {*}$outside -min 0 [get_ports mbist_chain_out]
+
+# test
+set_input_delay {*}$outside -max 720 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 4500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The chains and their enables move only in shift mode at 100 MHz. No case
+# analysis holds them here, so the flow repairs hold on the shift paths too.
+set_multicycle_path -setup 10 -from [get_ports {scan_in* scan_en test_mode}]
+set_multicycle_path -hold 9 -from [get_ports {scan_in* scan_en test_mode}]
+set_multicycle_path -setup 10 -to [get_ports scan_out*]
+set_multicycle_path -hold 9 -to [get_ports scan_out*]

@@ -1,0 +1,86 @@
+Partition port budgets
+======================
+
+Every port of the partition is registered next to its pin, except the LLR
+stage and the scan ports, so the partition needs little of each cycle at its
+boundary. We give the partition a fixed share for each class of port and leave
+the rest of the 1,000 ps period, less the 30 ps setup uncertainty, to the top,
+whose wires are long. The budgets are input and output delays in the
+partition's SDC, counted from the mean clock arrival at its registers, so they
+hold once both trees are built. They are not locked by the specification;
+flat timing across both levels checks them.
+
+Wire and cell figures
+---------------------
+
+The top-level distances come from the floorplan: four partitions of about
+90 x 135 um side by side with 10 um channels, under a 48 um strip, with the
+spine at the middle of the strip and the reload unit and MBIST sequencer at its
+west end. We take the following figures at the slow corner (estimates, before
+extraction):
+
+===.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - delay (ps)
+     - inside (ps)
+     - top path it covers
+   * - ``lane_wr_*``, ``lane_rd_*``, ``lane_start``, ``lane_dir``, ``lane_block``
+     - south
+     - 450
+     - 520
+     - lane budget of 400 ps, plus the top's port buffer in the band under the partitions (50 ps)
+   * - ``llr_in``
+     - north
+     - 550
+     - 420
+     - LLR budget of 500 ps, plus 48 um across the strip (50 ps)
+   * - ``llr_out``
+     - south
+     - 550
+     - 420
+     - LLR budget of 500 ps, plus the top's port buffer (50 ps)
+   * - ``bcast``, ``grant``, ``grant_tag``, ``spine_done``
+     - north
+     - 720
+     - 250
+     - spine register and up to 220 um of wire, about 270 ps
+   * - ``wr_req``, ``res_valid``, ``res_bank``, ``res_tag``
+     - north
+     - 720
+     - 250
+     - up to 220 um to the spine and its grant logic, about 600 ps
+   * - ``rst_n``, ``prm_*``, ``mbist_cmd``, ``mbist_chain_shift``, ``mbist_chain_out``
+     - north
+     - 720
+     - 250
+     - about 360 um from the west end of the strip to the far partition, about 380 ps
+   * - ``scan_in``, ``scan_out``
+     - north
+     - 4,500
+     - 5,470
+     - shift budget of 4,000 ps at the top's west edge, plus up to 500 um of wire (400 ps)
+
+The scan ports keep their shift budget in every mode. At 1.0 GHz they get a
+multicycle of ten periods, because an SI pin is never captured while
+``scan_en`` is low. At 100 MHz (10,000 ps) the partition keeps 5,470 ps. The
+test controls ``scan_en`` and ``test_mode`` take the north budget of 720 ps,
+and each mode holds them by case analysis.
+
+For example, a broadcast word leaves the spine register about 90 ps after the
+mean clock arrival, reaches the far partition's north pins after about 180 ps
+of repeated wire and arrives by about 270 ps, well inside the top's 720 ps. In
+the partition it then has 250 ps to reach the broadcast input register next to
+its pin.
+
+Top-level budgets
+-----------------
+
+The top's ports take the specification's budgets: 400 ps on the lane ports,
+500 ps on the LLR bus and 550 ps on the configuration streams. The reset and
+the test controls enter on the west edge with the configuration streams and
+take their 550 ps, since the reset is registered at its pin. The top's scan
+ports take 4,000 ps, 40% of the shift period, with the same multicycle at
+1.0 GHz as the partition's.

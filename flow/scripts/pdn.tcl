@@ -1,0 +1,62 @@
+# Power grid
+source flow/scripts/common.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 under every row, M5 and M6 straps at 5.4 um in both levels
+set rail_pitch 0.54
+set strap_pitch 5.4
+
+if {$level eq "partition"} {
+  # The M6 straps are the partition's supply pins, joined from the top's M7
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513 \
+    -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # SRAMs: their M4 supply bars meet the M5 straps that cross them
+  define_pdn_grid -name sram -macro -voltage_domains CORE \
+    -cells {fakeram7_256x32 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  # M7 straps over the whole die, M8 and M9 for the bumps
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Default via arrays break the V6 and V8 spacing rules of the kit's deck
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions: their M6 supply pins meet the M7 straps that cross them. The top's M5 and
+  # M6 straps stop 1 um short of each partition, clear of its edge pins and of its own
+  # M6 straps, whose power and ground alternate on the partition's pitch, not the top's.
+  define_pdn_grid -name partition -macro -voltage_domains CORE -cells interleaver_partition \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+  define_pdn_grid -name sram -macro -voltage_domains CORE -cells fakeram7_256x32 \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(FLOW_OUT)

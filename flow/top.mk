@@ -1,0 +1,27 @@
+# Top strip with the four partitions
+
+top_DESIGN := interleaver_top
+
+# The partition enters synthesis as a black box. Its layout views come from
+# the partition's abstract.
+top_SYNTH_KEEP := spine preproc mbist_seq cfg_decoder status_builder table_reload
+top_SYNTH_KEEP_MIN_COST := 4000
+top_SYNTH_BLACKBOXES := $(MACRO_NAMES) interleaver_partition
+
+# routing
+top_MIN_ROUTING_LAYER := M2
+top_MAX_ROUTING_LAYER := M7
+
+# scan
+top_SCAN_CHAINS := $(call package_constant,SCAN_CHAINS_TOP)
+# The top's chains follow the partitions' chains on the scan ports.
+top_SCAN_FIRST := $(shell echo $$(( $(call package_constant,PARTITIONS) * $(call package_constant,SCAN_CHAINS_PART) )))
+# The west reset register samples the outside pin, so it never ends a chain
+# in case the reset is judged as a crossing.
+top_SYNC_FIRST := rst_n_west_reg
+
+top_VIEWS = build/partition/abstract/interleaver_partition.lef \
+  $(foreach c,$(ABSTRACT_CORNERS),build/partition/abstract/interleaver_partition_$(c).lib)
+
+# The top's GDS takes in the partition's.
+top_LAYOUTS := build/partition/8_final.gds

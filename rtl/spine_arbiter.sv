@@ -1,0 +1,146 @@
+// Reservation grants and the per-bank occupancy model.
+// Each lane's queue head asks for one bank. A lane's rank is the number of heads for the
+// same bank ahead of it in a priority order that rotates by one lane every cycle, and the
+// lane is granted when its rank is below the bank's room, at most four and at most what
+// the buffer can hold after this cycle's drain. The model adds the grants and drains one
+// entry per cycle while it holds one. The bank buffer sees the same writes six cycles later
+// and frees at least one entry in every cycle in which it holds one, so it never holds more
+// than the model and cannot overflow.
+module spine_arbiter
+  import ilv_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         restart,
+  input  logic [LANES-1:0]             head_valid,
+  input  logic [LANES-1:0][BANK_W-1:0] head_bank,
+  output logic [LANES-1:0]             grant
+);
+
+  localparam int BANKS = LANES;
+  localparam int LIMIT = 4;
+  localparam int OCCUPANCY_W = $clog2(FIFO_DEPTH + 1);
+
+  logic [$clog2(LANES)-1:0]     pointer;
+  logic [LANES-1:0]             from_pointer;
+  logic [LANES-1:0]             refused;
+  logic [LANES-1:0][BANKS-1:0]  bank_select;
+  logic [LANES-1:0][LANES-2:0]  contender;
+  logic [LANES-1:0][LIMIT-1:0]  rank;
+  logic [LANES-1:0][LIMIT-1:0]  lane_room;
+  logic [OCCUPANCY_W-1:0]       occupancy [BANKS];
+  logic [OCCUPANCY_W-1:0]       drained [BANKS];
+  logic [BANKS-1:0][LIMIT-1:0]  room;
+  logic [BANKS-1:0][LIMIT-1:0]  candidates;
+  logic [BANKS-1:0][LIMIT-1:0]  granted;
+  logic [BANKS-1:0]             bank_drain;
+
+  // rotating priority
+  // The rotation starts again at every half-iteration, so that its length does not depend
+  // on the time since reset.
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      pointer <= '0;
+    end
+    else begin
+      pointer <= pointer + 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_order
+    assign from_pointer[lane] = (lane >= pointer);
+  end
+
+  // lanes refused in the last cycle go first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused <= '0;
+    end
+    else begin
+      refused <= head_valid & ~grant;
+    end
+  end
+
+  // bank room from the occupancy model, bit k-1: room for k more
+  // A non-empty model drains one in the same cycle, so k fit while occupancy + k - 1 is at
+  // most the depth. An empty one takes four in any case.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
+    for (genvar k = 1; k <= LIMIT; k++) begin : g_k
+      assign room[bank][k-1] = (occupancy[bank] <= OCCUPANCY_W'(FIFO_DEPTH - k + 1));
+    end
+  end
+
+  // rank among the heads for the same bank
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rank
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other != lane) begin : g_contender
+        localparam int SLOT = (other < lane) ? other : other - 1;
+        logic ahead;
+        logic rotation_ahead;
+        if (other < lane) begin : g_below
+          assign rotation_ahead = from_pointer[other] | ~from_pointer[lane];
+        end
+        else begin : g_above
+          assign rotation_ahead = from_pointer[other] & ~from_pointer[lane];
+        end
+        assign ahead = (refused[other] & ~refused[lane]) | ((refused[other] == refused[lane]) & rotation_ahead);
+        assign contender[lane][SLOT] = head_valid[other] & (head_bank[other] == head_bank[lane]) & ahead;
+      end
+    end
+
+    saturating_count #(
+      .WIDTH(LANES - 1),
+      .LIMIT(LIMIT)
+    ) u_rank (
+      .bits(contender[lane]),
+      .at_least(rank[lane])
+    );
+
+    assign bank_select[lane] = BANKS'(head_valid[lane]) << head_bank[lane];
+    assign lane_room[lane] = room[head_bank[lane]];
+    // rank below room: some k with rank at most k and room above k
+    assign grant[lane] = head_valid[lane] & |(~rank[lane] & lane_room[lane]);
+  end
+
+  // grants per bank, the lesser of the heads asking and the room
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      candidates[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        candidates[bank][0] = candidates[bank][0] | bank_select[lane][bank];
+        for (int k = 2; k <= LIMIT; k++) begin
+          candidates[bank][k-1] = candidates[bank][k-1] | (bank_select[lane][bank] & rank[lane][k-2]);
+        end
+      end
+      granted[bank] = candidates[bank] & room[bank];
+    end
+  end
+
+  // occupancy model
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_model
+    assign bank_drain[bank] = (occupancy[bank] != '0);
+    assign drained[bank] = occupancy[bank] - OCCUPANCY_W'(bank_drain[bank]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        occupancy[bank] <= '0;
+      end
+      else begin
+        case (granted[bank])
+          4'b0001: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(1);
+          4'b0011: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(2);
+          4'b0111: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(3);
+          4'b1111: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(4);
+          default: occupancy[bank] <= drained[bank];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (occupancy[bank] <= OCCUPANCY_W'(FIFO_DEPTH)) else $error("occupancy model above the FIFO depth");
+      end
+    end
+  end
+
+endmodule
