@@ -1,7 +1,7 @@
 rtl/ilv_pkg.sv
 rtl/mbist_pkg.sv
 rtl/agu_pkg.sv
-rtl/fakeram7_256x32.sv
+rtl/models/fakeram7_256x32.sv
 rtl/sram_256x32_1p.sv
 rtl/agu_mixed_add.sv
 rtl/agu_row_pattern.sv

@@ -1,7 +1,7 @@
 rtl/ilv_pkg.sv
 rtl/mbist_pkg.sv
-rtl/fakeregfile_128x64.sv
-rtl/fakeram7_256x32.sv
+rtl/models/fakeregfile_128x64.sv
+rtl/models/fakeram7_256x32.sv
 rtl/sram_128x64_2p.sv
 rtl/sram_256x32_1p.sv
 rtl/clock_gate.sv

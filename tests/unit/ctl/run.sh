@@ -58,11 +58,11 @@ wait
 # the same runs on the delivered partitions, spine, preprocessing and reload (Verilator only)
 ls rtl/ilv_pkg.sv rtl/mbist_pkg.sv > $out/integration.f
 ls rtl/*_pkg.sv | grep -v -e ilv_pkg -e mbist_pkg >> $out/integration.f
-ls rtl/*.sv | grep -v _pkg.sv >> $out/integration.f
+ls rtl/*.sv rtl/models/*.sv | grep -v _pkg.sv >> $out/integration.f
 echo tests/unit/ctl/ICGx1_ASAP7_75t_R.sv >> $out/integration.f
 echo tests/unit/ctl/top_ctl_tb.sv >> $out/integration.f
-sed -e 's#^rtl/fakeregfile_128x64.sv#tests/unit/ctl/faulty/fakeregfile_128x64.sv#' \
-    -e 's#^rtl/fakeram7_256x32.sv#tests/unit/ctl/faulty/fakeram7_256x32.sv#' $out/integration.f > $out/integration_fault.f
+sed -e 's#^rtl/models/fakeregfile_128x64.sv#tests/unit/ctl/faulty/fakeregfile_128x64.sv#' \
+    -e 's#^rtl/models/fakeram7_256x32.sv#tests/unit/ctl/faulty/fakeram7_256x32.sv#' $out/integration.f > $out/integration_fault.f
 
 integrate() {
   local name=$1 list=$2

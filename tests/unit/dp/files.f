@@ -3,7 +3,7 @@ rtl/mbist_pkg.sv
 rtl/agu_pkg.sv
 rtl/reset_stage.sv
 rtl/clock_gate.sv
-rtl/fakeregfile_128x64.sv
+rtl/models/fakeregfile_128x64.sv
 rtl/sram_128x64_2p.sv
 rtl/agu_params.sv
 rtl/saturating_count.sv

@@ -1,0 +1,81 @@
+{
+  "top": "interleaver_partition",
+  "files": [
+    "rtl/ilv_pkg.sv",
+    "rtl/mbist_pkg.sv",
+    "rtl/agu_pkg.sv",
+    "rtl/agu_lane.sv",
+    "rtl/agu_mixed_add.sv",
+    "rtl/agu_params.sv",
+    "rtl/agu_row_pattern.sv",
+    "rtl/bank.sv",
+    "rtl/bank_fifo.sv",
+    "rtl/clock_gate.sv",
+    "rtl/interleaver_partition.sv",
+    "rtl/lane_port.sv",
+    "rtl/reset_stage.sv",
+    "rtl/saturating_count.sv",
+    "rtl/sram_128x64_2p.sv",
+    "rtl/sram_256x32_1p.sv",
+    "rtl/xbar_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "interleaver_tb",
+    "files": [
+      "rtl/cfg_decoder.sv",
+      "rtl/interleaver_top.sv",
+      "rtl/mbist_seq.sv",
+      "rtl/preproc.sv",
+      "rtl/preproc_divide.sv",
+      "rtl/preproc_primes.sv",
+      "rtl/spine.sv",
+      "rtl/spine_arbiter.sv",
+      "rtl/spine_queue.sv",
+      "rtl/status_builder.sv",
+      "rtl/table_reload.sv",
+      "tb/ilv_ref_pkg.sv",
+      "tb/interleaver_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/__main__.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/interleaver_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,352 @@
+Interleaver and extrinsic memory: specification
+================================================
+
+The block is the parallel interleaver and extrinsic memory of one turbo
+decoder in the multimode modem. It sits between the SISO array, sixteen radix-2
+lanes, and the LLR buffer. Every cycle each lane writes one 8-bit extrinsic
+value and reads one back by offset. Writes go out interleaved in one
+half-iteration and deinterleaved in the next, so that every read is sequential
+in the lane's own bank (Parallel Interleaver Architecture with New Scheduling
+Scheme for High Throughput Configurable Turbo Decoder, section III-A). The block
+supports LTE (3GPP TS 36.212, section 5.1.3.2.3) and HSPA+ (3GPP TS 25.212,
+section 4.2.3.2.3) code blocks, and is built in ASAP7 for 1.0 GHz at the slow
+corner (0.63 V, 100 C).
+
+Ports, packets and the visible behaviour are specified in the interface
+document. This document explains how the block works inside and where its
+sizes come from.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Level
+     - Contents
+   * - ``interleaver_top``
+     - Packet decoder and status builder on the ``cfg`` streams, the
+       preprocessing unit with its two 256x32 tables, the table reload, the
+       write broadcast spine with the reservation logic and the per-bank
+       occupancy models, the MBIST sequencer, the reset stages and four
+       partitions ``u_partition0`` to ``u_partition3``.
+   * - ``interleaver_partition``
+     - Four lanes and four banks: four address generators (AGUs), each with
+       its 256x32 table, one parameter file shared by them, the lane ports
+       with their address queues and reservation state, the crossbar slice,
+       four write FIFOs, four banks with a 128x64 masked two-port SRAM each,
+       and the 72-bit LLR register stage.
+
+Lane i and bank i live in partition i/4. Bank i is the bank that lane i reads.
+The block holds 34 SRAMs: 16 ``fakeregfile_128x64`` banks, 16
+``fakeram7_256x32`` AGU tables and 2 ``fakeram7_256x32`` top tables. Each sits
+behind a wrapper (``sram_128x64_2p``, ``sram_256x32_1p``) that holds its BIST
+collar.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, and no asynchronous domain. It enters on the
+top's west edge, runs as a trunk along the top strip and drops to each
+partition's clock pin in the middle of its north edge. Each partition builds
+its own tree. The top balances its own registers to the insertion delay that
+the partitions' timing views give, and flat timing with extracted parasitics
+checks the paths between the levels.
+
+``rst_n`` is synchronous and active low (the kit's scan flops have no
+asynchronous reset). It is registered at the top's west edge and again at each
+partition's north edge before it fans out. The top's registers take the same
+two stages, so every register leaves reset on the same edge. A one-cycle pulse
+therefore resets everything together, and no request or occupancy count from
+before the pulse survives it. A reset clears the configuration, the FIFOs, the
+reservations and the occupancy models. SRAM contents are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Mode
+     - Period
+     - Setting
+   * - ``func``
+     - 1.0 ns
+     - Collars on the functional paths, ``scan_en`` = ``test_mode`` = 0.
+   * - ``mbist``
+     - 1.0 ns
+     - Collars select the sequencer (case analysis on the collar select
+       registers), ``scan_en`` = ``test_mode`` = 0.
+   * - ``shift``
+     - 10.0 ns
+     - ``scan_en`` = ``test_mode`` = 1.
+
+Clock gates are the kit's ICG behind the ``clock_gate`` wrapper. Their test
+enable is ``scan_en | test_mode``, so that scan shifts through every gated
+register.
+
+Write path
+----------
+
+A write request is 22 bits: valid, bank (4), offset in the bank (9) and value
+(8). Sixteen of them form the 352-bit write broadcast. A write that the lane
+port accepts takes exactly five edges to its FIFO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Edge
+     - Where
+     - What
+   * - 1
+     - partition p, south
+     - Lane input register: value, valid, and the address at the head of the
+       lane's address queue.
+   * - 2
+     - partition p, north
+     - Partition request output register (``wr_req``, 88 bits).
+   * - 3
+     - top strip
+     - Spine register (352 bits).
+   * - 4
+     - every partition, north
+     - Broadcast input register.
+   * - 5
+     - partition q
+     - The crossbar slice takes at most four requests for each of its banks and
+       writes them into the bank's FIFO with the tail update.
+   * - 6
+     - spare
+     - Kept for a repeater stage if the spine wires need one.
+
+Each FIFO drains one entry per cycle into its SRAM's write port as a masked byte
+write: word {half, offset[8:3]}, byte offset[2:0]. Half 0 uses words 0 to 47
+and half 1 words 64 to 111.
+
+Reservations
+------------
+
+Only the spine sees all sixteen lanes, and a write that the port has accepted
+may not wait. So a lane reserves its bank ahead of the data. The AGU computes
+each lane's addresses in advance into an address queue in the lane port. The
+lane port keeps two pointers into that queue: the write pointer (the address of
+the next value to be accepted) and the request pointer (the next address to
+reserve). It sends the spine the bank of the address at the request pointer,
+with the lane's one-bit epoch tag, as long as fewer than four requests are
+waiting for a grant.
+
+The spine keeps a queue of up to four requested banks per lane. In each cycle
+it looks at the sixteen queue heads. A head is granted when its bank has had
+fewer than four grants in this cycle and the bank's occupancy model stays within
+the FIFO depth. The lanes are ranked in a priority order that rotates by one
+lane per cycle. A granted head leaves the queue, so grants return in address
+order. The occupancy model of bank b follows the FIFO exactly, only earlier:
+``occ_b <= occ_b + grants_b - (occ_b > 0)``. Every grant counts as a write,
+because the spine cannot know whether the lane will use it. Since the real FIFO
+sees the same writes seven cycles later, or fewer of them, its occupancy never
+exceeds the model's and a FIFO can never overflow. No credits travel back.
+
+A grant reaches the lane port two edges later. The lane port registers
+``lane_wr_ready`` as
+
+``ready <= grant & (grant_tag == epoch) & ~(ready & ~lane_wr_valid)``
+
+so a lane that leaves a granted cycle unused (ready high, valid low) gets no
+ready in the next cycle. At that moment the lane port flips its epoch, sets the
+request pointer back to the write pointer and clears its count of waiting
+requests. Grants that are still on their way carry the old tag and are ignored.
+The first request with the new tag empties the lane's queue in the spine.
+A grant with the new tag can only come after every grant with the old tag, so
+one bit of tag is enough. The slots that the ignored grants reserved pass
+through the pipeline empty, and the occupancy models drain them like real
+writes.
+
+Example: lane 0 holds grants for cycles 10 and 11, for banks 3 and 7. It
+presents no value in cycle 10. Ready is low in cycle 11, the grant for bank 7 is
+ignored, and the lane requests bank 3 and then bank 7 again. The value meant
+for bank 3 is accepted later in a cycle reserved for bank 3.
+
+Half-iteration control
+----------------------
+
+``lane_start``, ``lane_dir`` and ``lane_block`` are registered at each
+partition's south edge and in the top strip, so all partitions see them on the
+same edge. At that edge each bank swaps its halves. The lane ports start
+requesting once the partition's tables are valid and hold the block that
+``lane_block`` names. If they do not, the top's reload unit rewrites the local
+tables first.
+
+The spine counts the accepted writes of each lane in the spine register and
+compares them with the lane's share. ``lane_done`` is set when every count has
+reached its share and the occupancy models show that every FIFO has drained.
+It is cleared by the next accepted ``lane_start``.
+
+Address generation
+------------------
+
+Each lane has its own AGU in its partition. The AGU produces one (bank, offset)
+pair per cycle into the lane's address queue. While idle it fills the queue with
+the first addresses of the next half-iteration in the expected direction, which
+is the opposite of the last one (0 after a reload). A start in the other
+direction empties the queue and begins again, which costs the AGU's pipeline
+latency once.
+
+LTE
+~~~
+
+For K divisible by 16 all sixteen lanes run with W = K/16, otherwise eight lanes
+run with W = K/8. The QPP is contention-free for any W that divides K, so in
+every cycle the sixteen writes go to sixteen different banks. With
+``lane_dir`` = 1 the AGU evaluates pi(x) = f1 x + f2 x^2 mod K by forward
+differences: the value and its first difference advance by one addition each
+per step, and the second difference 2 f2 is constant. With ``lane_dir`` = 0 the
+AGU evaluates the least-degree inverse polynomial of pi the same way, with four
+difference registers (the largest degree over the 188 sizes is four). All
+values are kept in mixed radix, (bank, offset) with offset < W, so an addition
+is an offset addition, a compare with W and a bank increment, and no division
+is needed. The starting value and differences of each lane come from the
+preprocessing unit.
+
+HSPA+
+~~~~~
+
+The standard writes the K bits row by row into an R x C matrix, permutes each
+row, permutes the rows and reads the matrix column by column, pruning the
+positions whose original index is K or more. R is 5, 10 or 20, p is the
+smallest prime with K <= R (p + 1) (p = 53 for K from 481 to 530), and C is
+p - 1, p or p + 1. The intra-row permutation of original row r is
+
+- C = p - 1: U_r(j) = s((j r_r) mod (p - 1)) - 1, j = 0 .. p - 2;
+- C = p: U_r(j) = s((j r_r) mod (p - 1)) for j < p - 1, and U_r(p - 1) = 0;
+- C = p + 1: as for C = p, with U_r(p) = p, and when K = R C the last row
+  exchanges U_(R-1)(p) with U_(R-1)(0).
+
+Here s is the base sequence s(j) = v^j mod p for the primitive root v, and r is
+the prime sequence q placed by the inter-row pattern T (r_T(i) = q_i).
+
+Example: at K = 40, R = 5, p = 7 and C = 8. The last row's prime is 1, so
+s((j r) mod 6) gives 1, 3, 2, 6, 4, 5, then U(6) = 0 and U(7) = 7, and the
+exchange makes the row 7, 3, 2, 6, 4, 5, 0, 1. Without the exchange two lanes
+would write one address.
+
+The interleave direction (``lane_dir`` = 1) walks the matrix column by column:
+the permuted row i gives the original row T(i), one table read gives s at
+(j r_T(i)) mod (p - 1), and the natural index is T(i) C + U. Positions at K or
+beyond are skipped, which costs the lane a cycle each. The deinterleave
+direction walks the natural order: for natural n = r C + c one table read gives
+log_v of c (or c + 1), the column is j = log r_r^-1 mod (p - 1), with the
+special columns of the C = p and C = p + 1 cases taken directly, and the
+interleaved index is j R + T^-1(r) less the pruned positions ahead of it. Those
+are the whole pruned rows times j, the pruned columns of the partial row before
+j (from a 256-bit map and a count every 16 columns), and the pruned rows above
+in column j.
+
+W is not simply ceil(K/16). At K = 5,114, R = 20 and ceil(K/16) = 320 is a
+multiple of R, so in the interleave direction all sixteen lanes would stand on
+one matrix row in every cycle and all sixteen writes would fall into one or two
+banks. We therefore take the smallest W at or above ceil(K/16) that has no
+common factor with R, which is 321 at K = 5,114.
+
+Index to bank and offset: the AGU turns the destination index d into bank d / W
+and offset d mod W by comparing d with the fifteen multiples of W, which the
+parameter file holds.
+
+Preprocessing and tables
+------------------------
+
+The preprocessing unit in the top derives, for each of the transport block's
+two code-block sizes, R, C, p, v, the base sequence and its logarithm, the
+primes r and their inverses, T and T^-1, the pruning data, W, the shares and
+each lane's start state in both directions. It writes them into the block's
+top 256x32 table, from which the reload unit broadcasts them to the partitions,
+one word per cycle, in about 260 cycles. Each AGU table word x holds s(x) and
+log_v(x) in 18 bits. The per-row parameters, the pruning map and the start
+states go into the partition's parameter file.
+
+Memories and MBIST
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 25 35
+
+   * - Macro
+     - Count
+     - Where
+     - Holds
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 16
+     - 4 per partition
+     - One bank, both halves
+   * - ``fakeram7_256x32`` (8.36 x 42.0 um)
+     - 18
+     - 4 per partition, 2 in the top
+     - An AGU table, or a code block's top table
+
+The MBIST sequencer in the top runs March C- on all 34 macros in parallel:
+up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), ten
+operations per word, 2,560 for the 256-word macros. The 128-word macros then get
+the mask test: each word is written with inverted data under byte masks 0x55 and
+0xAA in turn and read back as a whole word, which finds a write-mask bit stuck
+enabled. The sequencer broadcasts the operation, address and data background
+over registered lines. Each collar compares the macro's whole output word with
+the expected value right at the macro's output and registers only a fail flag
+and the first failing address, so no stage is added to the functional read or
+write paths. The results return over one serial chain per partition and one in
+the top, into the MBIST result packet.
+
+Floorplan
+---------
+
+The partitions stand side by side along the south edge of the top, 10 um apart,
+under a 48 um strip along the north edge.
+
+Partition, about 90 x 135 um (3:2, taller than wide):
+
+- North band, 42 um: the four table SRAMs in a row, each in R0 with its pins
+  facing a logic column on its west side that holds that lane's AGU.
+- Middle band: the crossbar slice and the four FIFOs, fed from the broadcast on
+  the north edge. The LLR register stage sits mid-height.
+- South band, 34 um: the four bank SRAMs in a row, each in R0 with its pins
+  facing its logic column (FIFO drain, read path, collar).
+- Macros block M1 to M4 only, so the broadcast, request and LLR wires cross the
+  macro bands on M5 and M6.
+
+Top, about 408 x 190 um: the west end of the strip holds the packet decoder, the
+status builder, the preprocessing unit with its two SRAMs and the MBIST
+sequencer. The spine sits at the strip's middle, with the broadcast running east
+and west on M4 and M6 to each partition's north edge. Each partition's LLR bits
+cross the strip straight down. Top-level signals cross the partitions on M7
+only.
+
+Power: the partitions use M1 and M2 rails and M5 and M6 straps, with supply pins
+on M6. The top adds M8 and M9 straps over the whole die. The 3% static drop is
+split as 1% in the partition and 2% at the top. The top is fed from the chip's
+bump pads on M9: we assume 16 um pads at a 50 um pitch per rail, fed over each
+pad's footprint.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Derivation
+   * - Half-iteration, LTE 6,144
+     - 384 writes per lane with no bank conflicts. The first grant reaches the
+       lane port about six cycles after ``lane_start``, and the last write is in
+       its SRAM six edges after it moves, so about 396 cycles against 400.
+   * - Half-iteration, HSPA+ 5,114
+     - 321 writes per lane, plus the same start and end, plus the cycles lost
+       to bank conflicts and pruned positions, which the FIFO depth bounds.
+   * - FIFO depth
+     - LTE needs at most one entry per bank. HSPA+ bursts need the depth that
+       the model's estimate gives; it is set from the first synthesis within
+       8 to 32.
+   * - Read latency
+     - Offset register, SRAM read, read-data register: 3 cycles against 4.
+   * - Power
+     - About 115 mW: 84 mW in the macros (3 mW per bank SRAM, 2 mW per table
+       SRAM) and about 30 mW of logic and clock.
