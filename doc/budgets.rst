@@ -19,7 +19,7 @@ spine at the middle of the strip and the reload unit and MBIST sequencer at its
 west end. We take the following figures at the slow corner (estimates, before
 extraction):
 
-===.. list-table::
+.. list-table::
    :header-rows: 1
 
    * - ports
@@ -42,12 +42,19 @@ extraction):
      - 550
      - 420
      - LLR budget of 500 ps, plus the top's port buffer (50 ps)
-   * - ``bcast``, ``grant``, ``grant_tag``, ``spine_done``
+   * - ``bcast``, ``spine_done``
      - north
      - 720
      - 250
      - spine register and up to 220 um of wire, about 270 ps
-   * - ``wr_req``, ``res_valid``, ``res_bank``, ``res_tag``
+   * - ``grant``, ``grant_tag``
+     - north
+     - 450
+     - 520
+     - spine register and up to 220 um of wire, about 270 ps; inside, the
+       grant crosses the partition to the lane ready flops at the south edge
+       through one gate
+   * - ``wr_req``, ``res_valid``, ``res_bank``, ``res_tag``, ``banks_idle``
      - north
      - 720
      - 250

@@ -40,10 +40,10 @@ Top-level ports
      - Scan shift enable. 0 in functional use.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 54
+     - 63
      - west
-     - Scan chain ends: chains 0 to 47 lie in the partitions (12 each, partition
-       p holds chains 12p to 12p+11), chains 48 to 53 in the top.
+     - Scan chain ends: chains 0 to 55 lie in the partitions (14 each, partition
+       p holds chains 14p to 14p+13), chains 56 to 62 in the top.
    * - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``, ``cfg_in_last``
      - in, out, in, in
      - 1, 1, 32, 1
@@ -178,7 +178,8 @@ reloads the local tables from the top table of that block, which takes
 about 260 cycles, and ``lane_wr_ready`` stays low until the reload has ended.
 
 ``lane_done`` goes high when every lane has written its whole share and every
-written value is in its bank SRAM. It stays high until the next accepted
+written value is in its bank SRAM by the end of the first cycle in which
+``lane_done`` is high. It stays high until the next accepted
 ``lane_start``, and it is low after reset. It never rises before the last
 value of every share has moved. The next half-iteration must not start before
 ``lane_done``.
@@ -290,8 +291,10 @@ Where requests meet
    * - Case
      - Outcome
    * - More than four lanes reserve one bank in one cycle
-     - The spine grants at most four, in a priority order that rotates by one
-       lane each cycle; the others stay at the head of their lanes' queues.
+     - The spine grants at most four. Lanes refused in the previous cycle come
+       first, then a priority order that rotates by one lane each cycle and
+       restarts at every ``lane_start``. The others stay at the head of their
+       lanes' queues.
    * - A bank's modelled FIFO occupancy would pass its depth
      - The reservation waits; granted writes never overflow a FIFO.
    * - A lane leaves a granted cycle unused
@@ -333,7 +336,7 @@ Partition ports
 
 Each partition ``interleaver_partition`` holds lanes 4p to 4p+3 and banks 4p to
 4p+3. Every port is registered next to its pin, except the LLR stage's input and
-output and the scan ports.
+output, the grants and the scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +387,14 @@ output and the scan ports.
      - in
      - 4, 4
      - north
-     - Grants from the spine, with the tag of the granted request.
+     - Grants from the spine, with the tag of the granted request. Not
+       registered at the pin: they feed the ready registers through one gate.
+   * - ``spine_done``, ``banks_idle``
+     - in, out
+     - 1, 1
+     - north
+     - ``lane_done`` from the spine, and the partition's report that its write
+       buffers have drained.
    * - ``bcast``
      - in
      - 352
@@ -402,6 +412,6 @@ output and the scan ports.
      - MBIST command broadcast and the partition's result chain.
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 12, 12
+     - 1, 1, 14, 14
      - north
      - Scan.

@@ -119,9 +119,20 @@ port accepts takes exactly five edges to its FIFO:
      - spare
      - Kept for a repeater stage if the spine wires need one.
 
-Each FIFO drains one entry per cycle into its SRAM's write port as a masked byte
-write: word {half, offset[8:3]}, byte offset[2:0]. Half 0 uses words 0 to 47
-and half 1 words 64 to 111.
+Each bank's write buffer holds up to 24 entries (the FIFO depth) in slots with
+valid bits. The order of the entries does not matter, because every destination
+is written once in a half-iteration. In each cycle the drain picks the lowest
+valid slot and, in the same cycle, every other entry for the same SRAM word
+(half and word address). One cycle later they leave as a single masked write of
+up to eight bytes: word {half, offset[8:3]}, byte offset[2:0]. Half 0 uses words
+0 to 47 and half 1 words 64 to 111.
+
+The merge matters for HSPA+. A bank receives 321 writes and drains at least one
+entry per cycle, so any cycle in which its buffer is empty is lost for good, and
+the natural-order direction leaves about 20 cycles of backlog at the end. With
+the merge the model gives 339 cycles at depth 24 (352 at depth 16) against 354
+with unlimited plain FIFOs. Merges of two to five entries are common near the
+end of a half-iteration.
 
 Reservations
 ------------
@@ -142,12 +153,16 @@ the FIFO depth. The lanes are ranked in a priority order that rotates by one
 lane per cycle. A granted head leaves the queue, so grants return in address
 order. The occupancy model of bank b follows the FIFO exactly, only earlier:
 ``occ_b <= occ_b + grants_b - (occ_b > 0)``. Every grant counts as a write,
-because the spine cannot know whether the lane will use it. Since the real FIFO
-sees the same writes seven cycles later, or fewer of them, its occupancy never
-exceeds the model's and a FIFO can never overflow. No credits travel back.
+because the spine cannot know whether the lane will use it. The real buffer
+sees the same writes six cycles later, or fewer of them, and frees at least one
+entry in every cycle in which it holds any, so its occupancy never exceeds the
+model's and a buffer can never overflow. No credits travel back. The priority
+rotation restarts at every accepted ``lane_start``, so a half-iteration's length
+does not depend on the time since reset.
 
-A grant reaches the lane port two edges later. The lane port registers
-``lane_wr_ready`` as
+A grant leaves the spine from a register and goes straight into the lane
+port's ready register at the south edge, through one gate. The lane port
+registers ``lane_wr_ready`` as
 
 ``ready <= grant & (grant_tag == epoch) & ~(ready & ~lane_wr_valid)``
 
@@ -177,9 +192,14 @@ requesting once the partition's tables are valid and hold the block that
 tables first.
 
 The spine counts the accepted writes of each lane in the spine register and
-compares them with the lane's share. ``lane_done`` is set when every count has
-reached its share and the occupancy models show that every FIFO has drained.
-It is cleared by the next accepted ``lane_start``.
+compares them with the lane's share. Each partition reports ``banks_idle`` from
+a register at its north edge: every write buffer holds at most one entry and the
+broadcast register at most one write per bank. The spine pairs that flag with the
+write counts of the same cycle, so a flag from before the last writes arrived
+cannot end a half-iteration. ``lane_done`` is set when both hold, and every value
+is then in its SRAM by the closing edge of the first ``lane_done`` cycle. A read
+issued in that cycle reaches the SRAM one edge later, so it already sees the
+value. ``lane_done`` is cleared by the next accepted ``lane_start``.
 
 Address generation
 ------------------
@@ -342,9 +362,12 @@ Sizes and margins
      - 321 writes per lane, plus the same start and end, plus the cycles lost
        to bank conflicts and pruned positions, which the FIFO depth bounds.
    * - FIFO depth
-     - LTE needs at most one entry per bank. HSPA+ bursts need the depth that
-       the model's estimate gives; it is set from the first synthesis within
-       8 to 32.
+     - LTE needs at most one entry per bank. HSPA+ 5,114 in natural order gives
+       387, 352, 339 and 339 cycles at depths 8, 16, 24 and 32 (model and unit
+       bench agree). One entry costs about 180 cells a bank. No depth brings the
+       partition near the estimated 24,000 cells, because the four AGUs alone
+       take about 21,500, so the depth is set by the HSPA+ figure: 24 gives 13
+       cycles of margin where 16 gives none.
    * - Read latency
      - Offset register, SRAM read, read-data register: 3 cycles against 4.
    * - Power
