@@ -179,8 +179,9 @@ about 260 cycles, and ``lane_wr_ready`` stays low until the reload has ended.
 
 ``lane_done`` goes high when every lane has written its whole share and every
 written value is in its bank SRAM by the end of the first cycle in which
-``lane_done`` is high. It stays high until the next accepted
-``lane_start``, and it is low after reset. It never rises before the last
+``lane_done`` is high. It stays high through the cycle after the next accepted
+``lane_start`` and is low from the second cycle after it. It is low after
+reset. It never rises before the last
 value of every share has moved. The next half-iteration must not start before
 ``lane_done``.
 
@@ -328,8 +329,9 @@ in reset from edge c+2. While in reset ``cfg_in_ready``, ``cfg_out_valid``,
 ``lane_wr_ready``, ``lane_rd_valid`` and ``lane_done`` are low, and nothing is
 accepted. A reset empties the FIFOs and the reservations, clears the
 configuration (a CONFIG is needed again) and leaves the SRAM contents as they
-are. After ``rst_n`` returns high in cycle r, reads are served from edge r+2
-and configuration words from edge r+3.
+are. After ``rst_n`` returns high in cycle r, configuration words are accepted
+from edge r+3. Reads are served from the first ``lane_start`` after the reset
+on; before it ``lane_rd_valid`` stays low.
 
 Partition ports
 ---------------
