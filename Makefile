@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include flow/partition.mk
 include flow/top.mk
+include flow/checks.mk
 
 LEVELS := partition top
 

@@ -140,9 +140,9 @@ values than the lane's share.
 
 A lane may hold ``lane_wr_valid`` low at any time. If it does so in a cycle where
 ready is high, that reservation is lost, and ready is low in the next cycle
-whatever was granted for it. Ready then stays low until the lane's reservations
-have been made again, starting from the value that did not move, which takes
-a few cycles. A value that moved is never lost or repeated.
+whatever was granted for it. Ready then stays low for at least the next four
+cycles, until the lane's reservations have been made again, starting from the
+value that did not move. A value that moved is never lost or repeated.
 
 An accepted write is in its bank's write FIFO five edges after the cycle in which
 it moved, and in the bank SRAM after the FIFO drains it. No accepted write waits

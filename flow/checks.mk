@@ -1,0 +1,45 @@
+# The project's own checks, beside the sign-off command
+# Each script fails on a miss and on anything it cannot read or run.
+
+CHECK_LEVELS := partition top
+
+.PHONY: checks checks-selftest check-scan check-reset check-flat check-util check-slvt check-write-latency \
+  $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-util-$(level) check-slvt-$(level))
+
+checks: check-scan check-reset check-flat check-util check-slvt check-write-latency
+
+# scan shift through every chain, on the stitched netlist of each level
+check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+$(foreach level,$(CHECK_LEVELS),check-scan-$(level)): check-scan-%:
+	$(PYTHON) checks/scan_shift.py --level $*
+
+# no control output unknown after reset, in a four-state simulation of the RTL
+check-reset:
+	$(PYTHON) checks/reset_xcheck.py
+
+# setup and hold of the top with its partitions' netlists and parasitics
+check-flat:
+	$(PYTHON) checks/flat_timing.py --level top
+
+# utilization, channels, and register skew and insertion delay
+check-util: $(foreach level,$(CHECK_LEVELS),check-util-$(level))
+$(foreach level,$(CHECK_LEVELS),check-util-$(level)): check-util-%:
+	$(PYTHON) checks/layout_figures.py --level $*
+
+# SLVT share of the cells
+check-slvt: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level))
+$(foreach level,$(CHECK_LEVELS),check-slvt-$(level)): check-slvt-%:
+	$(PYTHON) checks/vt_share.py --level $*
+
+# edges from an accepted lane write to its bank write buffer
+check-write-latency:
+	$(PYTHON) checks/write_latency.py
+
+# every check on its own bad input, where it must fail
+checks-selftest:
+	$(PYTHON) checks/scan_shift.py --level partition --selftest
+	$(PYTHON) checks/reset_xcheck.py --selftest
+	$(PYTHON) checks/flat_timing.py --level partition --selftest
+	$(PYTHON) checks/layout_figures.py --level top --selftest
+	$(PYTHON) checks/vt_share.py --selftest
+	$(PYTHON) checks/write_latency.py --selftest

@@ -1,0 +1,1408 @@
+// Top-level testbench of interleaver_top
+`timescale 1ns/1ps
+
+module interleaver_tb;
+
+  import ilv_ref_pkg::*;
+
+  // Cycle counts that the lane and configuration ports promise. RESET_STAGES is the reset
+  // pipeline (west edge, then partition north edge), and the output checks start after it.
+  // DONE_AFTER_WRITE is the edge at which the last write reaches its bank. We accept lane_done
+  // in that cycle because no access after it can see the drain into the SRAM.
+  localparam int READ_LATENCY = 3;
+  localparam int RESET_STAGES = 2;
+  localparam int MISS_LOW_CYCLES = 4;
+  localparam int DONE_CLEAR_CYCLES = 3;
+  localparam int DONE_AFTER_WRITE = 5;
+  localparam int LLR_LATENCY = 1;
+  localparam int MACROS = 34;
+  localparam int SCAN_CHAINS = 54;
+  localparam int BANK_CAPACITY = 384;
+  localparam int HALF_TIMEOUT = 20000;
+  localparam int PACKET_TIMEOUT = 60000;
+
+  // packet codes
+  localparam logic [7:0] OP_CONFIG = 8'h10;
+  localparam logic [7:0] OP_STATUS = 8'h20;
+  localparam logic [7:0] OP_MBIST = 8'h30;
+  localparam logic [7:0] ST_STATUS = 8'hA0;
+  localparam logic [7:0] ST_CONFIG_DONE = 8'hA1;
+  localparam logic [7:0] ST_MBIST = 8'hA2;
+  localparam logic [7:0] ST_ERROR = 8'hAE;
+
+  // lane pause patterns
+  localparam int PAUSE_NONE = 0;
+  localparam int PAUSE_RANDOM = 1;
+  localparam int PAUSE_ALL_EARLY = 2;
+  localparam int PAUSE_ALL_START = 3;
+  localparam int PAUSE_STARVE = 4;
+  localparam int STARVE_CYCLES = 150;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire [SCAN_CHAINS-1:0] scan_out;
+  logic cfg_in_valid;
+  wire cfg_in_ready;
+  logic [31:0] cfg_in_data;
+  logic cfg_in_last;
+  wire cfg_out_valid;
+  logic cfg_out_ready;
+  wire [31:0] cfg_out_data;
+  wire cfg_out_last;
+  logic [15:0] lane_wr_valid;
+  logic [127:0] lane_wr_value;
+  wire [15:0] lane_wr_ready;
+  logic [15:0] lane_rd_en;
+  logic [143:0] lane_rd_offset;
+  wire [127:0] lane_rd_data;
+  wire [15:0] lane_rd_valid;
+  logic lane_start;
+  logic lane_dir;
+  logic lane_block;
+  wire lane_done;
+  logic [287:0] llr_in;
+  wire [287:0] llr_out;
+
+  interleaver_top dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .test_mode (test_mode),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out),
+    .cfg_in_valid (cfg_in_valid),
+    .cfg_in_ready (cfg_in_ready),
+    .cfg_in_data (cfg_in_data),
+    .cfg_in_last (cfg_in_last),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .cfg_out_data (cfg_out_data),
+    .cfg_out_last (cfg_out_last),
+    .lane_wr_valid (lane_wr_valid),
+    .lane_wr_value (lane_wr_value),
+    .lane_wr_ready (lane_wr_ready),
+    .lane_rd_en (lane_rd_en),
+    .lane_rd_offset (lane_rd_offset),
+    .lane_rd_data (lane_rd_data),
+    .lane_rd_valid (lane_rd_valid),
+    .lane_start (lane_start),
+    .lane_dir (lane_dir),
+    .lane_block (lane_block),
+    .lane_done (lane_done),
+    .llr_in (llr_in),
+    .llr_out (llr_out)
+  );
+
+  // run control
+  string test_name;
+  int seed;
+  real period_ns;
+  int cycle;
+  int errors;
+  int unsigned rng;
+  bit finished;
+  bit verbose;
+
+  // configured code blocks
+  int code_k [2];
+  int code_w [2];
+  int code_diff [2][6];
+  int code_pi [2][KMAX];
+  int code_pi_inv [2][KMAX];
+
+  // reset bookkeeping
+  int rst_req;
+  bit in_reset;
+  int rst_fall;
+  int rst_rise;
+
+  // lane start request from the sequence
+  bit start_req;
+  int start_block;
+  int start_dir;
+  int start_pause;
+  bit start_ignored;
+  bit start_reads;
+  bit start_deferred;
+
+  // current half-iteration
+  bit half_run;
+  bit half_measured;
+  int half_block;
+  int half_dir;
+  int half_k;
+  int half_w;
+  int half_pause;
+  int half_seed;
+  int half_start;
+  int half_last_write;
+  int half_cycles;
+  int half_first_ready;
+  int half_done_cycle;
+  bit half_done_cleared;
+  bit half_deferred;
+  bit half_complete;
+  int half_share [16];
+  int half_count [16];
+  byte expected_now [KMAX];
+
+  // previous half-iteration, the source of this one's reads
+  bit prev_known;
+  int prev_w;
+  int prev_share [16];
+  byte expected_prev [KMAX];
+
+  // lane state
+  int pause_left [16];
+  int miss_until [16];
+  int rd_ptr [16];
+  int rd_len [16];
+  bit rd_check;
+  bit rd_act;
+  int rd_pause_left [16];
+  int misses;
+  int early_ready;
+  int beyond_share;
+  int refusals;
+  int ignored_starts;
+
+  // outstanding reads per lane, oldest first
+  int rd_issue [16][8];
+  byte rd_expected [16][8];
+  bit rd_known [16][8];
+  int rd_head [16];
+  int rd_count [16];
+  int reads_checked;
+  int read_latency_max;
+
+  // probes driven around a reset
+  bit probe_wr;
+  bit probe_rd;
+
+  // lane_done expectation outside a half-iteration: 0 low, 1 high, 2 free
+  int done_expect;
+
+  // configuration stream
+  int tx_word [$];
+  bit tx_last [$];
+  bit tx_mbist [$];
+  bit tx_first;
+  int tx_gap_pct;
+  int rx_word [$];
+  bit rx_last [$];
+  int out_ready_mode;
+  bit prev_out_valid;
+  bit prev_out_ready;
+  logic [31:0] prev_out_data;
+  bit prev_out_last;
+  int out_wait_run;
+  logic [7:0] tx_opcode;
+  int mbist_last_cycle;
+  int mbist_first_valid;
+  bit mbist_wait;
+
+  // LLR pass-through history
+  logic [287:0] llr_hist [4];
+
+  // figures
+  int lte_half_max;
+  int hspa_half_max;
+  int mbist_cycles;
+
+  function automatic int unsigned rnd();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int rnd_below(input int n);
+    return int'(rnd() % n);
+  endfunction
+
+  // value that lane step x writes in the half-iteration with this seed
+  function automatic byte value_of(input int seed_value, input int x);
+    int unsigned h;
+    h = seed_value * 32'h9E3779B1 + x * 32'h85EBCA6B + 32'h27D4EB2F;
+    h ^= h >> 15;
+    h *= 32'hC2B2AE35;
+    h ^= h >> 13;
+    return byte'(h[7:0]);
+  endfunction
+
+  // a hung half-iteration leaves the block busy, so the rest of the run is not informative
+  task automatic give_up();
+    $display("BENCH FAIL (%0d errors, run stopped after a hung half-iteration)", errors);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 1000) begin
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
+  endtask
+
+  // Reset windows, from rst_n low in cycle c to rst_n high again in cycle r. Outputs are not
+  // judged in cycles c to c+2 while the two reset stages fill, and must be low from c+3 to
+  // r+1. Inputs taken in cycles c to c+2 are tolerated while rst_n is low, because a
+  // registered ready cannot fall sooner. Nothing may move from then until cycle r+1, since
+  // configuration words are taken from edge r+3 on.
+  function automatic bit reset_settling();
+    return cycle >= rst_fall && cycle <= rst_fall + RESET_STAGES;
+  endfunction
+
+  function automatic bit reset_tolerated();
+    return reset_settling() && (in_reset || cycle < rst_rise);
+  endfunction
+
+  function automatic bit reset_forbidden();
+    return cycle >= rst_fall && !reset_tolerated() && (in_reset || cycle <= rst_rise + 1);
+  endfunction
+
+  function automatic bit reset_quiet();
+    return cycle >= rst_fall + RESET_STAGES + 1 && (in_reset || cycle <= rst_rise + 1);
+  endfunction
+
+  function automatic bit llr_checkable(input int c);
+    return c > rst_rise + RESET_STAGES + 1 && !in_reset;
+  endfunction
+
+  // clock
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // half-iteration start
+  task automatic begin_half();
+    int x;
+    int d;
+    if (half_complete) begin
+      prev_known = 1;
+      prev_w = half_w;
+      for (int i = 0; i < 16; i++)
+        prev_share[i] = half_share[i];
+      for (int i = 0; i < half_k; i++)
+        expected_prev[i] = expected_now[i];
+    end
+    half_block = start_block;
+    half_dir = start_dir;
+    half_pause = start_pause;
+    half_k = code_k[start_block];
+    half_w = code_w[start_block];
+    half_seed = int'(rnd());
+    for (int i = 0; i < 16; i++) begin
+      half_share[i] = lane_share(half_k, half_w, i);
+      half_count[i] = 0;
+      pause_left[i] = 0;
+      miss_until[i] = -100;
+      for (int t = 0; t < half_share[i]; t++) begin
+        x = i * half_w + t;
+        d = (half_dir == 1) ? code_pi[start_block][x] : code_pi_inv[start_block][x];
+        expected_now[d] = value_of(half_seed, x);
+      end
+    end
+    if (verbose)
+      $display("NOTE cycle %0d: lane_start block %0d dir %0d K=%0d W=%0d", cycle, half_block, half_dir, half_k, half_w);
+    half_run = 1;
+    half_complete = 0;
+    half_measured = 0;
+    half_start = cycle;
+    half_last_write = -1;
+    half_first_ready = -1;
+    half_done_cleared = !lane_done;
+    half_deferred = start_deferred;
+    rd_act = start_reads;
+    rd_check = start_reads && prev_known;
+    for (int j = 0; j < 16; j++) begin
+      rd_ptr[j] = 0;
+      rd_len[j] = prev_known ? prev_share[j] : 0;
+      rd_pause_left[j] = 0;
+    end
+  endtask
+
+  task automatic abandon_state();
+    half_run = 0;
+    half_complete = 0;
+    prev_known = 0;
+    rd_act = 0;
+    rd_check = 0;
+    start_req = 0;
+    tx_word.delete();
+    tx_last.delete();
+    tx_mbist.delete();
+    tx_first = 1;
+    rx_word.delete();
+    rx_last.delete();
+    mbist_wait = 0;
+    done_expect = 0;
+  endtask
+
+  function automatic bit lane_paused(input int i);
+    int since;
+    since = cycle - half_start;
+    case (half_pause)
+      PAUSE_RANDOM, PAUSE_STARVE: begin
+        if (half_pause == PAUSE_STARVE && since > STARVE_CYCLES)
+          return 0;
+        if (pause_left[i] > 0) begin
+          pause_left[i]--;
+          return 1;
+        end
+        if (rnd_below(100) < ((half_pause == PAUSE_STARVE) ? 12 : 6)) begin
+          pause_left[i] = (rnd_below(2) == 0) ? 0 : rnd_below(24);
+          return 1;
+        end
+        return 0;
+      end
+      PAUSE_ALL_EARLY:
+        return since >= 12 && since < 60;
+      PAUSE_ALL_START:
+        return since < 40;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  function automatic bit read_paused(input int j);
+    if (half_pause != PAUSE_RANDOM)
+      return 0;
+    if (rd_pause_left[j] > 0) begin
+      rd_pause_left[j]--;
+      return 1;
+    end
+    if (rnd_below(100) < 8) begin
+      rd_pause_left[j] = rnd_below(6);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic push_read(input int j, input int issue, input byte expected, input bit known);
+    int slot;
+    if (rd_count[j] >= 8) begin
+      fail($sformatf("lane %0d: more than 8 reads outstanding", j));
+      return;
+    end
+    slot = (rd_head[j] + rd_count[j]) % 8;
+    rd_issue[j][slot] = issue;
+    rd_expected[j][slot] = expected;
+    rd_known[j][slot] = known;
+    rd_count[j]++;
+  endtask
+
+  // inputs for this cycle
+  task automatic drive_inputs();
+    logic [287:0] llr_word;
+
+    // reset
+    if (rst_req > 0) begin
+      rst_n = 0;
+      rst_req--;
+      if (!in_reset) begin
+        in_reset = 1;
+        rst_fall = cycle;
+        abandon_state();
+      end
+    end else begin
+      rst_n = 1;
+      if (in_reset) begin
+        in_reset = 0;
+        rst_rise = cycle;
+      end
+    end
+
+    // lane start
+    lane_start = 0;
+    lane_dir = rnd_below(2) == 1;
+    lane_block = rnd_below(2) == 1;
+    if (start_req) begin
+      start_req = 0;
+      lane_start = 1;
+      lane_dir = start_dir[0];
+      lane_block = start_block[0];
+      if (start_ignored)
+        ignored_starts++;
+      else
+        begin_half();
+    end
+
+    // lane writes
+    for (int i = 0; i < 16; i++) begin
+      lane_wr_value[8*i +: 8] = 8'(rnd());
+      lane_wr_valid[i] = 0;
+      if (probe_wr) begin
+        lane_wr_valid[i] = 1;
+      end else if (half_run && half_count[i] < half_share[i] && !lane_paused(i)) begin
+        lane_wr_valid[i] = 1;
+        lane_wr_value[8*i +: 8] = value_of(half_seed, i * half_w + half_count[i]);
+      end
+    end
+
+    // lane reads
+    for (int j = 0; j < 16; j++) begin
+      lane_rd_en[j] = 0;
+      lane_rd_offset[9*j +: 9] = 9'(rnd_below(BANK_CAPACITY));
+      if (probe_rd) begin
+        lane_rd_en[j] = 1;
+        lane_rd_offset[9*j +: 9] = 9'(rnd());
+        push_read(j, cycle, 0, 0);
+      end else if (rd_act && rd_ptr[j] < rd_len[j] && !read_paused(j)) begin
+        lane_rd_en[j] = 1;
+        lane_rd_offset[9*j +: 9] = 9'(rd_ptr[j]);
+        push_read(j, cycle, expected_prev[j * prev_w + rd_ptr[j]], rd_check);
+        rd_ptr[j]++;
+      end
+    end
+
+    // configuration in
+    cfg_in_valid = 0;
+    cfg_in_data = rnd();
+    cfg_in_last = rnd_below(2) == 1;
+    if (tx_word.size() > 0 && rnd_below(100) >= tx_gap_pct) begin
+      cfg_in_valid = 1;
+      cfg_in_data = tx_word[0];
+      cfg_in_last = tx_last[0];
+    end
+
+    // configuration out
+    case (out_ready_mode)
+      0: cfg_out_ready = 1;
+      1: cfg_out_ready = 0;
+      default: cfg_out_ready = rnd_below(100) < 40;
+    endcase
+
+    // LLR bus
+    for (int w = 0; w < 9; w++)
+      llr_word[32*w +: 32] = rnd();
+    llr_in = llr_word;
+    llr_hist[cycle % 4] = llr_word;
+  endtask
+
+  // outputs of this cycle and the transfers at the coming edge
+  task automatic sample_outputs();
+    bit all_written;
+    bit handshake;
+    bit allowed;
+    int slot;
+    int latency;
+
+    // quiet while in reset
+    if (reset_quiet()) begin
+      if (lane_wr_ready != 0)
+        fail($sformatf("lane_wr_ready=%h during reset", lane_wr_ready));
+      if (cfg_in_ready)
+        fail("cfg_in_ready high during reset");
+      if (cfg_out_valid)
+        fail("cfg_out_valid high during reset");
+      if (lane_rd_valid != 0)
+        fail($sformatf("lane_rd_valid=%h during reset", lane_rd_valid));
+      if (lane_done)
+        fail("lane_done high during reset");
+    end
+
+    // lane_done
+    all_written = 1;
+    for (int i = 0; i < 16; i++)
+      if (half_count[i] != half_share[i])
+        all_written = 0;
+    if (half_run) begin
+      if (!lane_done) begin
+        half_done_cleared = 1;
+      end else if (!half_done_cleared) begin
+        if (cycle > half_start + DONE_CLEAR_CYCLES && !half_deferred)
+          fail($sformatf("lane_done not cleared %0d cycles after lane_start", cycle - half_start));
+      end else if (!all_written) begin
+        fail("lane_done high before every lane has written its share");
+        for (int i = 0; i < 16; i++)
+          if (half_count[i] != half_share[i])
+            $display("  lane %0d wrote %0d of %0d", i, half_count[i], half_share[i]);
+        half_run = 0;
+        done_expect = 2;
+      end else begin
+        if (cycle < half_last_write + DONE_AFTER_WRITE)
+          fail($sformatf("lane_done %0d cycles after the last accepted write", cycle - half_last_write));
+        half_run = 0;
+        half_complete = 1;
+        half_cycles = cycle - half_start;
+        half_done_cycle = cycle;
+        half_measured = 1;
+        if (verbose)
+          $display("NOTE cycle %0d: lane_done after %0d cycles", cycle, half_cycles);
+        done_expect = 1;
+      end
+    end else if (!reset_settling() && !reset_quiet()) begin
+      if (done_expect == 0 && lane_done)
+        fail("lane_done high with no half-iteration run since reset");
+      if (done_expect == 1 && !lane_done)
+        fail("lane_done fell before the next lane_start");
+    end
+
+    // lane writes
+    if ((lane_wr_valid & lane_wr_ready) != 0 && reset_tolerated())
+      $display("NOTE cycle %0d: writes %h accepted as reset began", cycle, lane_wr_valid & lane_wr_ready);
+    for (int i = 0; i < 16; i++) begin
+      if (reset_tolerated())
+        continue;
+      handshake = lane_wr_valid[i] && lane_wr_ready[i];
+      allowed = half_run && cycle > half_start && half_count[i] < half_share[i] && !probe_wr;
+      if (lane_wr_ready[i] && !allowed) begin
+        if (half_run && half_count[i] >= half_share[i]) begin
+          beyond_share++;
+          if (beyond_share <= 10)
+            fail($sformatf("lane %0d: lane_wr_ready beyond its share of %0d", i, half_share[i]));
+        end else if (half_run && cycle == half_start) begin
+          fail($sformatf("lane %0d: lane_wr_ready in the lane_start cycle", i));
+        end else begin
+          fail($sformatf("lane %0d: lane_wr_ready with no half-iteration running", i));
+        end
+        continue;
+      end
+      if (lane_wr_ready[i] && cycle <= miss_until[i]) begin
+        early_ready++;
+        if (early_ready <= 10)
+          fail($sformatf("lane %0d: lane_wr_ready %0d cycles after a missed grant", i, cycle - (miss_until[i] - MISS_LOW_CYCLES)));
+      end
+      if (handshake) begin
+        if (half_first_ready < 0)
+          half_first_ready = cycle;
+        half_count[i]++;
+        half_last_write = cycle;
+      end else if (lane_wr_ready[i]) begin
+        miss_until[i] = cycle + MISS_LOW_CYCLES;
+        misses++;
+      end
+      if (half_pause == PAUSE_STARVE && half_run && cycle > half_start + STARVE_CYCLES + 2 * MISS_LOW_CYCLES && half_count[i] < half_share[i] && !lane_wr_ready[i])
+        refusals++;
+    end
+
+    // lane reads
+    for (int j = 0; j < 16; j++) begin
+      if (rd_count[j] > 0 && rd_issue[j][rd_head[j]] + READ_LATENCY < cycle) begin
+        if (!(rd_issue[j][rd_head[j]] >= rst_fall - READ_LATENCY && rd_issue[j][rd_head[j]] <= rst_rise) && !in_reset)
+          fail($sformatf("lane %0d: no lane_rd_valid for the read of cycle %0d", j, rd_issue[j][rd_head[j]]));
+        rd_head[j] = (rd_head[j] + 1) % 8;
+        rd_count[j]--;
+      end
+      if (lane_rd_valid[j] && !reset_quiet() && !reset_settling()) begin
+        if (rd_count[j] == 0) begin
+          fail($sformatf("lane %0d: lane_rd_valid without a read", j));
+        end else begin
+          slot = rd_head[j];
+          latency = cycle - rd_issue[j][slot];
+          if (latency != READ_LATENCY)
+            fail($sformatf("lane %0d: read latency %0d", j, latency));
+          if (latency > read_latency_max)
+            read_latency_max = latency;
+          if (rd_known[j][slot]) begin
+            reads_checked++;
+            if (lane_rd_data[8*j +: 8] != rd_expected[j][slot])
+              fail($sformatf("lane %0d: read of cycle %0d returned %02h, expected %02h", j, rd_issue[j][slot], lane_rd_data[8*j +: 8], rd_expected[j][slot]));
+          end
+          rd_head[j] = (rd_head[j] + 1) % 8;
+          rd_count[j]--;
+        end
+      end
+    end
+
+    // configuration in
+    handshake = cfg_in_valid && cfg_in_ready;
+    if (handshake && tx_word.size() > 0) begin
+      if (reset_tolerated()) begin
+        $display("NOTE cycle %0d: configuration word accepted in the first cycle of reset, offered again", cycle);
+      end else if (reset_forbidden()) begin
+        fail("configuration word accepted while in reset");
+      end else begin
+        if (verbose)
+          $display("NOTE cycle %0d: cfg_in word %08h%s", cycle, tx_word[0], tx_last[0] ? " last" : "");
+        if (tx_first) begin
+          tx_opcode = tx_word[0][31:24];
+          if (out_wait_run >= 3)
+            fail("packet accepted while a status packet waits on cfg_out_ready");
+        end else if (tx_opcode == OP_CONFIG && half_run && cycle > half_start + 2) begin
+          fail("CONFIG payload accepted while a half-iteration runs");
+        end
+        if (tx_last[0] && tx_mbist[0]) begin
+          mbist_last_cycle = cycle;
+          mbist_wait = 1;
+        end
+        tx_first = tx_last[0];
+        void'(tx_word.pop_front());
+        void'(tx_last.pop_front());
+        void'(tx_mbist.pop_front());
+      end
+    end
+
+    // configuration out
+    if (cfg_out_valid && !reset_settling() && !reset_quiet()) begin
+      if (mbist_wait) begin
+        mbist_first_valid = cycle;
+        mbist_wait = 0;
+      end
+      if (prev_out_valid && !prev_out_ready && (cfg_out_data != prev_out_data || cfg_out_last != prev_out_last))
+        fail("cfg_out_data changed while waiting for cfg_out_ready");
+      if (cfg_out_ready) begin
+        if (verbose)
+          $display("NOTE cycle %0d: cfg_out word %08h%s", cycle, cfg_out_data, cfg_out_last ? " last" : "");
+        rx_word.push_back(cfg_out_data);
+        rx_last.push_back(cfg_out_last);
+      end
+    end else if (prev_out_valid && !prev_out_ready && !reset_settling() && !reset_quiet()) begin
+      fail("cfg_out_valid dropped before cfg_out_ready");
+    end
+    out_wait_run = (cfg_out_valid && !cfg_out_ready) ? out_wait_run + 1 : 0;
+    prev_out_valid = cfg_out_valid && !reset_settling() && !reset_quiet();
+    prev_out_ready = cfg_out_ready;
+    prev_out_data = cfg_out_data;
+    prev_out_last = cfg_out_last;
+
+    // LLR pass-through
+    if (llr_checkable(cycle - LLR_LATENCY) && llr_out != llr_hist[(cycle - LLR_LATENCY) % 4])
+      fail("llr_out does not follow llr_in one cycle later");
+  endtask
+
+  always @(negedge clk) begin
+    if (!finished) begin
+      drive_inputs();
+      #(period_ns / 4.0);
+      sample_outputs();
+    end
+  end
+
+  // sequence helpers
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic send_word(input logic [31:0] word, input bit last, input bit mbist = 0);
+    tx_word.push_back(word);
+    tx_last.push_back(last);
+    tx_mbist.push_back(mbist);
+  endtask
+
+  task automatic wait_tx_empty(input int timeout = PACKET_TIMEOUT);
+    int t0;
+    t0 = cycle;
+    while (tx_word.size() > 0) begin
+      @(posedge clk);
+      if (cycle - t0 > timeout) begin
+        fail($sformatf("configuration word %08h not accepted in %0d cycles", tx_word[0], timeout));
+        tx_word.delete();
+        tx_last.delete();
+        tx_mbist.delete();
+        tx_first = 1;
+        return;
+      end
+    end
+  endtask
+
+  // receive one status packet, whose header word count must agree with cfg_out_last
+  task automatic receive_packet(output logic [31:0] header, output int payload [$], input int timeout = PACKET_TIMEOUT);
+    int t0;
+    int last_at;
+    t0 = cycle;
+    header = 0;
+    payload.delete();
+    forever begin
+      last_at = -1;
+      for (int n = 0; n < rx_last.size(); n++)
+        if (rx_last[n] && last_at < 0)
+          last_at = n;
+      if (last_at >= 0)
+        break;
+      if (cycle - t0 > timeout) begin
+        fail($sformatf("no status packet within %0d cycles", timeout));
+        return;
+      end
+      @(posedge clk);
+    end
+    header = rx_word.pop_front();
+    void'(rx_last.pop_front());
+    for (int n = 0; n < last_at; n++) begin
+      payload.push_back(rx_word.pop_front());
+      void'(rx_last.pop_front());
+    end
+    if (header[23:16] != payload.size())
+      fail($sformatf("status header %08h announces %0d words, cfg_out_last after %0d", header, header[23:16], payload.size()));
+  endtask
+
+  task automatic expect_packet(input logic [7:0] code, output logic [31:0] header, input int timeout = PACKET_TIMEOUT);
+    int payload [$];
+    receive_packet(header, payload, timeout);
+    if (header[31:24] != code)
+      fail($sformatf("status packet %08h, expected code %02h", header, code));
+  endtask
+
+  task automatic status_query(output logic [31:0] header);
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    expect_packet(ST_STATUS, header);
+  endtask
+
+  // code-block tables and the CONFIG packet
+  task automatic build_tables(input int standard, input int k0, input int k1);
+    int k;
+    for (int b = 0; b < 2; b++) begin
+      k = (b == 0) ? k0 : k1;
+      if (b == 1 && k1 == 0)
+        k = k0;
+      if (build_perm(standard, k) != 0)
+        fail($sformatf("reference: no permutation for standard %0d K=%0d", standard, k));
+      code_k[b] = k;
+      code_w[b] = ref_w;
+      for (int n = 0; n < 6; n++)
+        code_diff[b][n] = ref_diff[n];
+      for (int x = 0; x < k; x++) begin
+        code_pi[b][x] = ref_pi[x];
+        code_pi_inv[b][x] = ref_pi_inv[x];
+      end
+    end
+  endtask
+
+  task automatic send_config(input int standard, input int k0, input int k1);
+    int words;
+    int blocks;
+    blocks = (k1 != 0) ? 2 : 1;
+    words = (standard == STD_LTE) ? 7 * blocks : blocks;
+    build_tables(standard, k0, k1);
+    send_word({OP_CONFIG, 8'(words), 14'd0, blocks == 2, standard == STD_HSPA}, 0);
+    for (int b = 0; b < blocks; b++) begin
+      send_word(32'(code_k[b]), standard == STD_HSPA && b == blocks - 1);
+      if (standard == STD_LTE)
+        for (int n = 0; n < 6; n++)
+          send_word(32'(code_diff[b][n]), b == blocks - 1 && n == 5);
+    end
+  endtask
+
+  task automatic configure(input int standard, input int k0, input int k1 = 0);
+    logic [31:0] header;
+    send_config(standard, k0, k1);
+    expect_packet(ST_CONFIG_DONE, header);
+    if (!header[0])
+      fail($sformatf("CONFIG_DONE %08h without the configured flag", header));
+    prev_known = 0;
+    half_complete = 0;
+  endtask
+
+  // one half-iteration: lane_start, all shares written, lane_done
+  task automatic half_iteration(input int block, input int dir, input int pause = PAUSE_NONE, input bit reads = 1);
+    int t0;
+    start_block = block;
+    start_dir = dir;
+    start_pause = pause;
+    start_reads = reads;
+    start_ignored = 0;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+    t0 = cycle;
+    while (half_run) begin
+      @(posedge clk);
+      if (cycle - t0 > HALF_TIMEOUT) begin
+        fail($sformatf("half-iteration (K=%0d, dir %0d) from cycle %0d not done in %0d cycles, last write in cycle %0d", half_k, half_dir, half_start, HALF_TIMEOUT, half_last_write));
+        for (int i = 0; i < 16; i++)
+          $display("  lane %0d wrote %0d of %0d", i, half_count[i], half_share[i]);
+        give_up();
+      end
+    end
+    while (rd_act && !reads_drained())
+      @(posedge clk);
+    rd_act = 0;
+    wait_cycles(READ_LATENCY + 1);
+  endtask
+
+  function automatic bit reads_drained();
+    for (int j = 0; j < 16; j++)
+      if (rd_ptr[j] < rd_len[j] || rd_count[j] > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic issue_ignored_start(input int block, input int dir);
+    if (!half_run)
+      fail("half-iteration already done, so the extra lane_start cannot be tested");
+    start_block = block;
+    start_dir = dir;
+    start_ignored = 1;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+  endtask
+
+  // write, then read back in both directions
+  task automatic check_block(input int block, input int pause = PAUSE_NONE, output int worst);
+    worst = 0;
+    half_iteration(block, 0, pause, 1);
+    if (half_measured && half_cycles > worst)
+      worst = half_cycles;
+    half_iteration(block, 1, pause, 1);
+    if (half_measured && half_cycles > worst)
+      worst = half_cycles;
+    half_iteration(block, 0, pause, 1);
+    if (half_measured && half_cycles > worst)
+      worst = half_cycles;
+    $display("NOTE K=%0d block %0d checked, worst half-iteration %0d cycles", code_k[block], block, worst);
+  endtask
+
+  task automatic reset_pulse(input int cycles);
+    rst_req = cycles;
+    while (!in_reset)
+      @(posedge clk);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int worst;
+    configure(STD_LTE, 6144);
+    check_block(0, PAUSE_NONE, worst);
+    lte_half_max = worst;
+    configure(STD_HSPA, 5114);
+    check_block(0, PAUSE_NONE, worst);
+    hspa_half_max = worst;
+    $display("FIGURE lte_half_cycles %0d", lte_half_max);
+    $display("FIGURE hspa_half_cycles %0d", hspa_half_max);
+    if (read_latency_max == 0)
+      fail("no read came back, so the read latency is not measured");
+    else
+      $display("FIGURE read_latency_cycles %0d", read_latency_max);
+  endtask
+
+  task automatic check_mbist_result();
+    logic [31:0] header;
+    int payload [$];
+    receive_packet(header, payload, 20000);
+    if (header[31:24] != ST_MBIST) begin
+      fail($sformatf("MBIST answered with %08h", header));
+      return;
+    end
+    if (header[2])
+      fail($sformatf("MBIST result header %08h flags a failing macro", header));
+    if (payload.size() != MACROS)
+      fail($sformatf("MBIST result has %0d words, expected %0d", payload.size(), MACROS));
+    for (int m = 0; m < payload.size(); m++) begin
+      if (payload[m][31:24] != m || payload[m][23:9] != 0)
+        fail($sformatf("MBIST result word %0d is %08h", m, payload[m]));
+      if (payload[m][8])
+        fail($sformatf("MBIST: macro %0d fails at address %0d", m, payload[m][7:0]));
+    end
+  endtask
+
+  task automatic run_mbist(input bit record);
+    send_word({OP_MBIST, 8'd0, 16'd0}, 1, 1);
+    check_mbist_result();
+    if (record) begin
+      mbist_cycles = mbist_first_valid - mbist_last_cycle;
+      $display("FIGURE mbist_cycles %0d", mbist_cycles);
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] header;
+    int worst;
+
+    // result packet under random back-pressure
+    out_ready_mode = 2;
+    run_mbist(1);
+    out_ready_mode = 0;
+    status_query(header);
+    if (header[0])
+      fail($sformatf("status %08h: still configured after MBIST", header));
+    configure(STD_LTE, 1024);
+    check_block(0, PAUSE_NONE, worst);
+
+    // reset in the middle of MBIST, then a full MBIST and a working block
+    send_word({OP_MBIST, 8'd0, 16'd0}, 1, 1);
+    wait_tx_empty();
+    wait_cycles(400);
+    reset_pulse(2);
+    wait_cycles(20);
+    status_query(header);
+    if (header[0] || header[1])
+      fail($sformatf("status %08h after a reset during MBIST", header));
+    run_mbist(0);
+    configure(STD_HSPA, 98);
+    check_block(0, PAUSE_NONE, worst);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] header;
+    int worst;
+
+    // reset alone: probes on every port while reset runs and in the first cycle after
+    probe_wr = 1;
+    probe_rd = 1;
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    while (cycle < rst_rise + RESET_STAGES + 4)
+      @(posedge clk);
+    probe_wr = 0;
+    probe_rd = 0;
+    expect_packet(ST_STATUS, header);
+    if (header[0] || header[1])
+      fail($sformatf("status %08h after reset", header));
+    start_block = 0;
+    start_dir = 0;
+    start_ignored = 1;
+    start_req = 1;
+    wait_cycles(60);
+
+    // a one-cycle pulse while every lane writes
+    configure(STD_LTE, 1024);
+    half_iteration(0, 0, PAUSE_NONE, 0);
+    start_block = 0;
+    start_dir = 1;
+    start_pause = PAUSE_NONE;
+    start_reads = 1;
+    start_ignored = 0;
+    start_req = 1;
+    wait_cycles(25);
+    if (!half_run)
+      fail("half-iteration ended before the reset pulse");
+    reset_pulse(1);
+    probe_wr = 1;
+    probe_rd = 1;
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    while (cycle < rst_rise + RESET_STAGES + 4)
+      @(posedge clk);
+    probe_wr = 0;
+    probe_rd = 0;
+    expect_packet(ST_STATUS, header);
+    if (header[0] || header[1])
+      fail($sformatf("status %08h after a reset pulse", header));
+    configure(STD_LTE, 1024);
+    check_block(0, PAUSE_NONE, worst);
+
+    // a two-cycle pulse inside a CONFIG packet, with a status packet held on cfg_out
+    out_ready_mode = 1;
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    wait_tx_empty();
+    wait_cycles(30);
+    if (!cfg_out_valid)
+      fail("no status packet waiting on cfg_out_ready");
+    reset_pulse(2);
+    out_ready_mode = 0;
+    send_config(STD_LTE, 6144, 0);
+    tx_gap_pct = 50;
+    while (tx_word.size() > 4)
+      @(posedge clk);
+    reset_pulse(2);
+    tx_gap_pct = 0;
+    wait_cycles(RESET_STAGES + 4);
+    if (rx_word.size() != 0)
+      fail("status words from before the reset came out after it");
+    status_query(header);
+    if (header[0])
+      fail($sformatf("status %08h: a CONFIG cut by reset left the block configured", header));
+    configure(STD_HSPA, 93);
+    check_block(0, PAUSE_NONE, worst);
+  endtask
+
+  task automatic test_small();
+    int worst;
+    configure(STD_LTE, 40, 104);
+    check_block(0, PAUSE_NONE, worst);
+    check_block(1, PAUSE_NONE, worst);
+    configure(STD_LTE, 1504);
+    check_block(0, PAUSE_NONE, worst);
+    configure(STD_HSPA, 40, 78);
+    check_block(0, PAUSE_NONE, worst);
+    check_block(1, PAUSE_NONE, worst);
+    configure(STD_HSPA, 93, 150);
+    check_block(0, PAUSE_NONE, worst);
+    check_block(1, PAUSE_NONE, worst);
+    configure(STD_HSPA, 160, 530);
+    check_block(0, PAUSE_NONE, worst);
+    check_block(1, PAUSE_NONE, worst);
+  endtask
+
+  // CONFIG with two sizes: a lane_start during preprocessing, a block change with a lane_start
+  // during its reload, and back to block 0 in the interleave direction first
+  task automatic block_switch(input int standard, input int k0, input int k1);
+    logic [31:0] header;
+    int t0;
+
+    send_config(standard, k0, k1);
+    wait_tx_empty();
+    wait_cycles(3);
+    if (rx_word.size() != 0)
+      fail("CONFIG_DONE came before the preprocessing could have run");
+    start_block = 0;
+    start_dir = 0;
+    start_pause = PAUSE_NONE;
+    start_reads = 0;
+    start_ignored = 0;
+    start_deferred = 1;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+    start_deferred = 0;
+    expect_packet(ST_CONFIG_DONE, header);
+    t0 = cycle;
+    while (half_run) begin
+      @(posedge clk);
+      if (cycle - t0 > HALF_TIMEOUT) begin
+        fail("half-iteration started during preprocessing never finished");
+        give_up();
+      end
+    end
+    half_iteration(0, 1, PAUSE_NONE, 1);
+
+    start_block = 1;
+    start_dir = 0;
+    start_pause = PAUSE_NONE;
+    start_reads = 1;
+    start_ignored = 0;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+    wait_cycles(10);
+    issue_ignored_start(0, 1);
+    t0 = cycle;
+    while (half_run) begin
+      @(posedge clk);
+      if (cycle - t0 > HALF_TIMEOUT) begin
+        fail("block-1 half-iteration never finished");
+        for (int i = 0; i < 16; i++)
+          $display("  lane %0d wrote %0d of %0d", i, half_count[i], half_share[i]);
+        give_up();
+      end
+    end
+    $display("NOTE block change to K=%0d: first write %0d cycles after lane_start, lane_done after %0d", code_k[1], half_first_ready - half_start, half_cycles);
+    while (rd_act && !reads_drained())
+      @(posedge clk);
+    rd_act = 0;
+    half_iteration(1, 1, PAUSE_NONE, 1);
+    half_iteration(1, 0, PAUSE_NONE, 1);
+
+    half_iteration(0, 1, PAUSE_NONE, 1);
+    half_iteration(0, 0, PAUSE_NONE, 1);
+    half_iteration(0, 1, PAUSE_NONE, 1);
+  endtask
+
+  task automatic test_blocks();
+    block_switch(STD_HSPA, 5114, 40);
+    block_switch(STD_LTE, 5248, 40);
+  endtask
+
+  // odd seeds use the two largest sizes, even seeds LTE 5248 (fourth-degree inverse) and HSPA+ 2400
+  task automatic test_stalls();
+    int worst;
+    int lte_k;
+    int hspa_k;
+    lte_k = (seed % 2 == 1) ? 6144 : 5248;
+    hspa_k = (seed % 2 == 1) ? 5114 : 2400;
+    configure(STD_LTE, lte_k);
+    half_iteration(0, 0, PAUSE_ALL_START, 0);
+    half_iteration(0, 1, PAUSE_RANDOM, 1);
+    half_iteration(0, 0, PAUSE_STARVE, 1);
+    half_iteration(0, 1, PAUSE_ALL_EARLY, 1);
+    half_iteration(0, 0, PAUSE_NONE, 1);
+    configure(STD_HSPA, hspa_k);
+    check_block(0, PAUSE_RANDOM, worst);
+    half_iteration(0, 1, PAUSE_STARVE, 1);
+    half_iteration(0, 0, PAUSE_NONE, 1);
+    $display("NOTE %0d missed grants, %0d refused cycles at full rate", misses, refusals);
+    if (misses == 0)
+      fail("no lane left a granted cycle unused");
+    if (refusals == 0)
+      fail("no write was refused at full rate, so no bank was starved");
+  endtask
+
+  task automatic expect_error(input int code);
+    logic [31:0] header;
+    expect_packet(ST_ERROR, header);
+    if (header[11:8] != code)
+      fail($sformatf("error packet %08h, expected code %0d", header, code));
+  endtask
+
+  task automatic test_cfg();
+    logic [31:0] header;
+    int payload [$];
+    int worst;
+
+    // status packets held on cfg_out_ready
+    out_ready_mode = 1;
+    for (int n = 0; n < 3; n++)
+      send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    wait_cycles(400);
+    if (!cfg_out_valid)
+      fail("no status packet waiting on cfg_out_ready");
+    if (tx_word.size() == 0)
+      fail("every packet accepted while a status packet waited");
+    out_ready_mode = 0;
+    for (int n = 0; n < 3; n++)
+      expect_packet(ST_STATUS, header);
+    wait_tx_empty();
+
+    // malformed packets, each answered with an error and then ignored
+    send_word({8'h55, 8'd0, 16'd0}, 1);
+    expect_error(1);
+    send_word({OP_CONFIG, 8'd3, 16'h0001}, 0);
+    send_word(32'd40, 0);
+    send_word(32'd40, 0);
+    send_word(32'd40, 1);
+    expect_error(2);
+    send_word({OP_CONFIG, 8'd7, 16'h0000}, 0);
+    for (int n = 0; n < 5; n++)
+      send_word(32'd40, n == 4);
+    expect_error(2);
+    send_word({OP_CONFIG, 8'd1, 16'h0001}, 0);
+    send_word(32'd40, 0);
+    send_word(32'd40, 0);
+    send_word(32'd40, 1);
+    expect_error(2);
+    send_word({OP_STATUS, 8'd0, 16'd0}, 0);
+    send_word(32'd0, 1);
+    expect_error(2);
+    send_word({OP_CONFIG, 8'd1, 16'h0001}, 0);
+    send_word(32'd5115, 1);
+    expect_error(3);
+    send_word({OP_CONFIG, 8'd2, 16'h0003}, 0);
+    send_word(32'd40, 0);
+    send_word(32'd39, 1);
+    expect_error(3);
+    send_word({OP_CONFIG, 8'd7, 16'h0000}, 0);
+    send_word(32'd8000, 0);
+    for (int n = 0; n < 6; n++)
+      send_word(32'd1, n == 5);
+    expect_error(3);
+    status_query(header);
+    if (header[0])
+      fail($sformatf("status %08h: configured by a malformed packet", header));
+
+    // a configured block keeps its tables through a malformed packet
+    configure(STD_LTE, 1024);
+    half_iteration(0, 0, PAUSE_NONE, 0);
+    send_word({OP_CONFIG, 8'd1, 16'h0001}, 0);
+    send_word(32'd6000, 1);
+    expect_error(3);
+    status_query(header);
+    if (!header[0])
+      fail($sformatf("status %08h: a malformed packet cleared the configuration", header));
+
+    // CONFIG held until lane_done, and an extra lane_start ignored
+    start_block = 0;
+    start_dir = 1;
+    start_pause = PAUSE_NONE;
+    start_reads = 1;
+    start_ignored = 0;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+    wait_cycles(10);
+    send_config(STD_HSPA, 40, 0);
+    wait_cycles(20);
+    issue_ignored_start(0, 0);
+    while (half_run)
+      @(posedge clk);
+    while (rd_act && !reads_drained())
+      @(posedge clk);
+    rd_act = 0;
+    expect_packet(ST_CONFIG_DONE, header);
+    check_block(0, PAUSE_NONE, worst);
+
+    // cfg_in with gaps and a slow reader
+    tx_gap_pct = 40;
+    out_ready_mode = 2;
+    configure(STD_LTE, 40);
+    check_block(0, PAUSE_NONE, worst);
+    tx_gap_pct = 0;
+    out_ready_mode = 0;
+
+    // MBIST held until lane_done, then lane_start ignored until the next CONFIG
+    configure(STD_LTE, 1024);
+    half_iteration(0, 0, PAUSE_NONE, 0);
+    start_block = 0;
+    start_dir = 1;
+    start_pause = PAUSE_NONE;
+    start_reads = 1;
+    start_ignored = 0;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+    status_query(header);
+    if (!half_run)
+      fail("STATUS not answered while the half-iteration ran");
+    else if (header[1:0] != 2'b11)
+      fail($sformatf("status %08h while a half-iteration runs", header));
+    send_word({OP_MBIST, 8'd0, 16'd0}, 1, 1);
+    while (half_run)
+      @(posedge clk);
+    while (rd_act && !reads_drained())
+      @(posedge clk);
+    rd_act = 0;
+    check_mbist_result();
+    if (mbist_first_valid <= half_done_cycle)
+      fail("MBIST result came before lane_done");
+    status_query(header);
+    if (header[0])
+      fail($sformatf("status %08h: configured after MBIST", header));
+    half_complete = 0;
+    start_block = 0;
+    start_dir = 0;
+    start_ignored = 1;
+    start_req = 1;
+    wait_cycles(100);
+    configure(STD_HSPA, 160);
+    check_block(0, PAUSE_NONE, worst);
+    wait_cycles(50);
+    if (rx_word.size() != 0)
+      fail("unexpected status words at the end");
+  endtask
+
+  // watchdog
+  initial begin
+    int limit;
+    if (!$value$plusargs("max_cycles=%d", limit))
+      limit = 400000;
+    #1;
+    while (cycle < limit)
+      @(posedge clk);
+    $display("ERROR watchdog: %0d cycles", limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // main sequence
+  initial begin
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    cfg_in_valid = 0;
+    cfg_in_data = 0;
+    cfg_in_last = 0;
+    cfg_out_ready = 1;
+    lane_wr_valid = 0;
+    lane_wr_value = 0;
+    lane_rd_en = 0;
+    lane_rd_offset = 0;
+    lane_start = 0;
+    lane_dir = 0;
+    lane_block = 0;
+    llr_in = 0;
+    in_reset = 1;
+    rst_fall = 0;
+    rst_rise = 0;
+    rst_req = 8;
+    start_req = 0;
+    start_ignored = 0;
+    start_reads = 0;
+    start_deferred = 0;
+    half_deferred = 0;
+    start_block = 0;
+    start_dir = 0;
+    start_pause = 0;
+    half_run = 0;
+    half_complete = 0;
+    half_measured = 0;
+    half_k = 0;
+    half_w = 1;
+    half_start = 0;
+    half_last_write = 0;
+    half_cycles = 0;
+    half_first_ready = 0;
+    half_done_cycle = 0;
+    half_done_cleared = 0;
+    half_pause = 0;
+    prev_known = 0;
+    prev_w = 1;
+    rd_act = 0;
+    rd_check = 0;
+    misses = 0;
+    early_ready = 0;
+    beyond_share = 0;
+    refusals = 0;
+    ignored_starts = 0;
+    reads_checked = 0;
+    read_latency_max = 0;
+    probe_wr = 0;
+    probe_rd = 0;
+    done_expect = 0;
+    tx_first = 1;
+    tx_gap_pct = 0;
+    out_ready_mode = 0;
+    prev_out_valid = 0;
+    prev_out_ready = 0;
+    prev_out_data = 0;
+    prev_out_last = 0;
+    out_wait_run = 0;
+    tx_opcode = 0;
+    mbist_last_cycle = 0;
+    mbist_first_valid = 0;
+    mbist_wait = 0;
+    lte_half_max = 0;
+    hspa_half_max = 0;
+    mbist_cycles = 0;
+    for (int i = 0; i < 16; i++) begin
+      half_share[i] = 0;
+      half_count[i] = 0;
+      prev_share[i] = 0;
+      pause_left[i] = 0;
+      miss_until[i] = -100;
+      rd_ptr[i] = 0;
+      rd_len[i] = 0;
+      rd_pause_left[i] = 0;
+      rd_head[i] = 0;
+      rd_count[i] = 0;
+    end
+    for (int n = 0; n < 4; n++)
+      llr_hist[n] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    rng = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    if (rng == 0)
+      rng = 1;
+    $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    wait_cycles(2);
+    if (test_name != "reset")
+      while (in_reset || cycle < rst_rise + RESET_STAGES + 2)
+        @(posedge clk);
+    case (test_name)
+      "workload": test_workload();
+      "mbist": test_mbist();
+      "reset": test_reset();
+      "small": test_small();
+      "blocks": test_blocks();
+      "stalls": test_stalls();
+      "cfg": test_cfg();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    finished = 1;
+    $display("NOTE %0d reads checked, %0d ignored lane_start pulses, %0d cycles", reads_checked, ignored_starts, cycle);
+    if (beyond_share > 10)
+      fail($sformatf("%0d more cycles of lane_wr_ready beyond the share", beyond_share - 10));
+    if (early_ready > 10)
+      fail($sformatf("%0d more cycles of lane_wr_ready within %0d cycles of a missed grant", early_ready - 10, MISS_LOW_CYCLES));
+    if (errors == 0 && reads_checked == 0 && test_name != "unknown")
+      fail("no read was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
