@@ -98,7 +98,7 @@ build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.md5
 # placement, with the scan stitch
 build/$(1)/stamps/place.md5: FORCE | build/$(1)/3_pdn.odb
 	$$(call stamp,$$@,build/$(1)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	  $$($(1)_SDC) $$(FLOW_HELPERS),$$($(1)_SCAN_CHAINS) $$($(1)_SCAN_FIRST) $$($(1)_SYNC_FIRST))
+	  flow/$(1)_floorplan.tcl $$($(1)_SDC) $$(FLOW_HELPERS),$$($(1)_SCAN_CHAINS) $$($(1)_SCAN_FIRST) $$($(1)_SYNC_FIRST))
 
 build/$(1)/4_place.odb: build/$(1)/stamps/place.md5
 	@$$(call run_stage,$(1),place,build/$(1)/3_pdn.odb,$$@)

@@ -120,6 +120,26 @@ proc report_stage_timing {stage} {
   puts [exec head -5 $file]
 }
 
+# Clock arrival at the registers per corner (least, mean, most), as the port budgets
+# measure it, appended to reports/STAGE_skew.txt
+proc report_stage_latency {stage} {
+  set channel [open $::reports/${stage}_skew.txt a]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {1e12 * $time}]
+      }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $channel [format "latency %s %s registers %d least %.1f mean %.1f most %.1f ps" $clock $corner \
+        [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  close $channel
+}
+
 # Instance count, cell area and utilization of the core, written to reports/STAGE_area.txt
 proc report_stage_area {stage} {
   set block [ord::get_db_block]

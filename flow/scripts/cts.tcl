@@ -13,10 +13,28 @@ foreach {master pins} $sram_clock_pins {
     set iterms {}
     foreach pin $pins {
       set iterm [$inst findITerm $pin]
+      set source [[$iterm getNet] getName]
       $iterm disconnect
       lappend iterms $iterm
     }
-    lappend detached $inst $iterms
+    lappend detached $inst $source $iterms
+  }
+}
+
+# Net at the head of a chain of the tree's buffers: the clock the net carries, or the
+# output of the clock gate that it hangs from
+proc tree_source {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
   }
 }
 
@@ -50,17 +68,23 @@ foreach net [[ord::get_db_block] getNets] {
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set sram_index 0
-foreach {inst iterms} $detached {
+foreach {inst source iterms} $detached {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 0
   foreach leaf $leaves {
     lassign $leaf leaf_inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {[tree_source [[$leaf_inst findITerm A] getNet]] ne $source} {
+      continue
+    }
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf_inst
       set nearest_distance $distance
     }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of the tree of $source for [$inst getName]"
   }
   set feed [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$sram_index]
@@ -74,7 +98,7 @@ foreach {inst iterms} $detached {
   set west [expr {[[$inst getBBox] xMin] - 2 * [$leaf_master getWidth]}]
   $buffer setLocation $west [expr {$pin_y - [$leaf_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts "[$inst getName]: [$buffer getName] fed from [$feed getName]"
+  puts "[$inst getName]: [$buffer getName] fed from [$feed getName], on the tree of $source"
   incr sram_index
 }
 global_connect
@@ -96,9 +120,10 @@ repair_timing -hold -hold_margin 15 -max_utilization 75
 detailed_placement
 check_placement -verbose
 
+write_db $::env(FLOW_OUT)
+
 estimate_parasitics -placement
 report_stage_area cts
 report_stage_timing cts
 report_clock_skew -setup -digits 1 > $reports/cts_skew.txt
-report_clock_latency -digits 1 >> $reports/cts_skew.txt
-write_db $::env(FLOW_OUT)
+report_stage_latency cts

@@ -39,6 +39,8 @@ if {[check_antennas -report_file $reports/grt_antennas.txt] > 0} {
   check_placement -verbose
 }
 
+write_db $::env(FLOW_OUT)
+
 estimate_parasitics -global_routing
 report_stage_area grt
 report_stage_timing grt
@@ -57,4 +59,3 @@ puts $channel "overflow_gcells $overflow"
 puts $channel "rudy_worst_pct $rudy_worst"
 puts $channel "rudy_over_100_pct $rudy_over"
 close $channel
-write_db $::env(FLOW_OUT)

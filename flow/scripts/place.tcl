@@ -26,11 +26,11 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+write_db $::env(FLOW_OUT)
 
 estimate_parasitics -placement
 report_stage_area place
 report_stage_timing place
-write_db $::env(FLOW_OUT)
 
 # Estimated congestion (RUDY) and a small picture of the placement with it
 lassign [write_rudy_map $reports/place_rudy.csv] rudy_worst rudy_over

@@ -14,6 +14,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/route_antennas.txt
+write_db $::env(FLOW_OUT)
 
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
@@ -26,4 +27,3 @@ set channel [open $reports/route_area.txt a]
 puts $channel "router_violations $violations"
 close $channel
 report_wire_length -detailed_route -summary
-write_db $::env(FLOW_OUT)
