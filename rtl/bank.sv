@@ -9,7 +9,6 @@ module bank
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             rst_next,
-  input  logic                             scan_en,
   input  logic                             test_mode,
 
   // writes from the crossbar slice
@@ -48,8 +47,6 @@ module bank
   bank_fifo u_fifo (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
     .write_valid(write_valid),
     .write_entry(write_entry),
     .drain_valid(drain_valid),

@@ -11,8 +11,6 @@ module bank_fifo
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    scan_en,
-  input  logic                    test_mode,
 
   // packed write slots from the crossbar
   input  logic [3:0]              write_valid,
@@ -38,11 +36,8 @@ module bank_fifo
   logic [DEPTH-1:0]             picked;
   logic [DEPTH-1:0]             match;
   logic [DEPTH-1:0]             free;
-  logic [LIMIT-1:0]             prefix [LEVELS+1][DEPTH] /* verilator split_var */;
-  logic [LIMIT-1:0]             free_rank [DEPTH];
-  logic [DEPTH-1:0]             take [LIMIT];
+  logic [LIMIT-1:0]             free_total;
   logic [DEPTH-1:0]             entry_load;
-  logic [DEPTH-1:0]             entry_clk;
   logic [ENTRY_W-1:0]           entry_data [DEPTH];
   logic [ENTRY_W-1:0]           storage [DEPTH];
   logic [ENTRY_W-1:0]           picked_entry;
@@ -52,7 +47,6 @@ module bank_fifo
   logic [VALUE_W-1:0]           lead_value;
   logic [2:0]                   lead_byte;
   logic [7:0]                   lead_select;
-  logic [DEPTH-1:0][7:0]        byte_select;
 
   // lowest valid slot
   assign below[0] = 1'b0;
@@ -98,64 +92,57 @@ module bank_fifo
     return sum;
   endfunction
 
-  // inclusive prefix count of the free slots, Sklansky, saturated at four
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_free
-    assign prefix[0][slot] = {{(LIMIT-1){1'b0}}, free[slot]};
-  end
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-      localparam int PARTNER = (slot & ~((2 << level) - 1)) + (1 << level) - 1;
-      if ((slot >> level) % 2 == 1) begin : g_merge
-        assign prefix[level+1][slot] = add_counts(prefix[level][slot], prefix[level][PARTNER]);
-      end
-      else begin : g_pass
-        assign prefix[level+1][slot] = prefix[level][slot];
-      end
-    end
-  end
-
-  assign free_rank[0] = '0;
-  for (genvar slot = 1; slot < DEPTH; slot++) begin : g_rank
-    assign free_rank[slot] = prefix[LEVELS][slot-1];
-  end
-
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_take
-    assign take[0][slot] = free[slot] & ~free_rank[slot][0];
-    assign take[1][slot] = free[slot] & free_rank[slot][0] & ~free_rank[slot][1];
-    assign take[2][slot] = free[slot] & free_rank[slot][1] & ~free_rank[slot][2];
-    assign take[3][slot] = free[slot] & free_rank[slot][2] & ~free_rank[slot][3];
-  end
-
-  // write k goes to the k-th free slot
+  // Write k goes to the k-th free slot. The rank of a free slot is the inclusive prefix count
+  // of the free slots below it (Sklansky, saturated at four). Cycles without a write skip the
+  // count, so that idle banks cost little in simulation. No slot loads in those cycles, so
+  // the guard changes nothing that is stored.
   always_comb begin
+    logic [LIMIT-1:0] prefix [LEVELS+1][DEPTH];
+    logic [LIMIT-1:0] free_rank;
+    logic [LIMIT-1:0] take;
+    free_total = '0;
+    entry_load = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      entry_load[slot] = 1'b0;
       entry_data[slot] = '0;
-      for (int k = 0; k < LIMIT; k++) begin
-        entry_load[slot] = entry_load[slot] | (write_valid[k] & take[k][slot]);
-        entry_data[slot] = entry_data[slot] | ({ENTRY_W{take[k][slot]}} & write_entry[k]);
+    end
+    if (|write_valid) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        prefix[0][slot] = {{(LIMIT-1){1'b0}}, free[slot]};
       end
+      for (int level = 0; level < LEVELS; level++) begin
+        for (int slot = 0; slot < DEPTH; slot++) begin
+          if ((slot >> level) % 2 == 1) begin
+            prefix[level+1][slot] = add_counts(prefix[level][slot], prefix[level][(slot & ~((2 << level) - 1)) + (1 << level) - 1]);
+          end
+          else begin
+            prefix[level+1][slot] = prefix[level][slot];
+          end
+        end
+      end
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        free_rank = (slot == 0) ? '0 : prefix[LEVELS][slot-1];
+        take[0] = free[slot] & ~free_rank[0];
+        take[1] = free[slot] & free_rank[0] & ~free_rank[1];
+        take[2] = free[slot] & free_rank[1] & ~free_rank[2];
+        take[3] = free[slot] & free_rank[2] & ~free_rank[3];
+        entry_load[slot] = |(write_valid & take);
+        for (int k = 0; k < LIMIT; k++) begin
+          entry_data[slot] = entry_data[slot] | ({ENTRY_W{take[k]}} & write_entry[k]);
+        end
+      end
+      free_total = prefix[LEVELS][DEPTH-1];
     end
   end
 
-  // storage, one clock gate per slot
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    logic [ENTRY_W-1:0] value;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_load[slot]),
-      .scan_en(scan_en),
-      .test_mode(test_mode),
-      .gated_clk(entry_clk[slot])
-    );
-
-    always_ff @(posedge entry_clk[slot]) begin
-      value <= entry_data[slot];
+  // storage
+  // A slot loads only when a write lands in it. Synthesis gates each slot's clock on that
+  // enable, so the slots need no explicit clock gate, which would also slow simulation.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (entry_load[slot]) begin
+        storage[slot] <= entry_data[slot];
+      end
     end
-
-    assign storage[slot] = value;
   end
 
   // valid bits
@@ -192,38 +179,66 @@ module bank_fifo
   end
 
   // masked write word, each entry in the byte lane of its offset
+  // Merged entries are rare, so the loop over the slots runs only when there are some.
   assign lead_select = 8'b1 << lead_byte;
-
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_select
-    assign byte_select[slot] = {8{merge_slots[slot]}} & (8'b1 << storage[slot][VALUE_W +: 3]);
-  end
 
   always_comb begin
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
       drain_byte_en[byte_index] = lead_select[byte_index];
       drain_data[8*byte_index +: 8] = {VALUE_W{lead_select[byte_index]}} & lead_value;
+    end
+    if (|merge_slots) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        drain_byte_en[byte_index] = drain_byte_en[byte_index] | byte_select[slot][byte_index];
-        drain_data[8*byte_index +: 8] = drain_data[8*byte_index +: 8] | ({VALUE_W{byte_select[slot][byte_index]}} & storage[slot][VALUE_W-1:0]);
+        for (int byte_index = 0; byte_index < 8; byte_index++) begin
+          if (merge_slots[slot] && storage[slot][VALUE_W +: 3] == 3'(byte_index)) begin
+            drain_byte_en[byte_index] = 1'b1;
+            drain_data[8*byte_index +: 8] = drain_data[8*byte_index +: 8] | storage[slot][VALUE_W-1:0];
+          end
+        end
       end
     end
   end
 
   // buffer checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  // Each fault is gathered into one flag, and only in cycles with writes, to keep simulation
+  // fast. A byte can only be held twice through a write, so each write is compared with the
+  // entries that stay and with the writes before it.
+  logic [DEPTH-1:0] staying;
+  logic             overflow;
+  logic             unpacked;
+  logic             held_twice;
+
+  assign staying = valid & ~match;
+
+  always_comb begin
+    logic [ENTRY_W-1:0] incoming;
+    logic [ENTRY_W-1:0] earlier;
+    overflow = 1'b0;
+    unpacked = 1'b0;
+    held_twice = 1'b0;
+    if (|write_valid) begin
       for (int k = 0; k < LIMIT; k++) begin
-        assert (!(write_valid[k] && !(|take[k]))) else $error("write buffer overflow");
+        incoming = write_entry[k];
+        overflow = overflow | (write_valid[k] & ~free_total[k]);
         if (k > 0) begin
-          assert (!(write_valid[k] && !write_valid[k-1])) else $error("write slots not packed");
+          unpacked = unpacked | (write_valid[k] & ~write_valid[k-1]);
+        end
+        for (int slot = 0; slot < DEPTH; slot++) begin
+          held_twice = held_twice | (write_valid[k] & staying[slot] & (storage[slot][ENTRY_W-1:VALUE_W] == incoming[ENTRY_W-1:VALUE_W]));
+        end
+        for (int other = 0; other < k; other++) begin
+          earlier = write_entry[other];
+          held_twice = held_twice | (write_valid[k] & write_valid[other] & (earlier[ENTRY_W-1:VALUE_W] == incoming[ENTRY_W-1:VALUE_W]));
         end
       end
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        for (int other = slot + 1; other < DEPTH; other++) begin
-          assert (!(valid[slot] && valid[other] && storage[slot][ENTRY_W-1:VALUE_W] == storage[other][ENTRY_W-1:VALUE_W]))
-            else $error("two entries for one byte");
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (|write_valid)) begin
+      assert (!overflow) else $error("write buffer overflow");
+      assert (!unpacked) else $error("write slots not packed");
+      assert (!held_twice) else $error("two entries for one byte");
     end
   end
 

@@ -274,13 +274,11 @@ module cfg_decoder
       preproc_start <= 1'b0;
       reload_start <= 1'b0;
       reload_block <= 1'b0;
-      tables_invalidate <= 1'b0;
       mbist_start <= 1'b0;
     end
     else begin
       preproc_start <= 1'b0;
       reload_start <= 1'b0;
-      tables_invalidate <= 1'b0;
       mbist_start <= 1'b0;
       case (state)
         RECEIVE: begin
@@ -320,7 +318,6 @@ module cfg_decoder
         WAIT_IDLE: begin
           if (block_idle) begin
             configured <= 1'b0;
-            tables_invalidate <= 1'b1;
             if (opcode == OPCODE_MBIST) begin
               mbist_start <= 1'b1;
               state <= MBIST_RUN;
@@ -362,6 +359,9 @@ module cfg_decoder
       endcase
     end
   end
+
+  // The reload unit sends the invalidation at the same edge as this commit, not one later.
+  assign tables_invalidate = (state == WAIT_IDLE) & block_idle;
 
   // A lane_start is taken while the tables are valid, or while a CONFIG is being derived
   // and loaded, which it then waits for. Any other start would never see valid tables.

@@ -178,6 +178,7 @@ module interleaver_partition
   logic hold_dir;
   logic hold_block;
   logic start_block;
+  logic tables_clearing;
   logic tables_ready;
   logic agu_start;
   logic agu_dir;
@@ -189,7 +190,10 @@ module interleaver_partition
   assign done_rise = done_seen & ~done_seen_last;
   assign start_accept = start_in & (~running | done_rise);
   assign start_block = start_accept ? block_in : hold_block;
-  assign tables_ready = tables_valid & (loaded_block == start_block);
+  // A tables-valid clear waiting in the bus input register already holds a start back,
+  // because a CONFIG may commit in the same cycle as the lane_start that meets it here.
+  assign tables_clearing = prm_valid_in & (prm_addr_in == {agu_pkg::PAGE_CONTROL, agu_pkg::CONTROL_STATUS}) & ~prm_data_in[0];
+  assign tables_ready = tables_valid & ~tables_clearing & (loaded_block == start_block);
   assign agu_start = (start_accept | pending) & tables_ready;
   assign agu_dir = start_accept ? dir_in : hold_dir;
 
@@ -301,7 +305,6 @@ module interleaver_partition
       .clk(clk),
       .rst(rst),
       .rst_next(rst_next),
-      .scan_en(scan_en),
       .test_mode(test_mode),
       .write_valid(slot_valid),
       .write_entry(slot_entry),

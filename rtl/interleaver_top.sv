@@ -146,6 +146,15 @@ module interleaver_top
   // The spine and the partitions would otherwise run a half-iteration that never ends.
   assign lane_start_taken = lane_start & start_enable;
 
+  // The reload unit follows only the starts that the spine accepts. A lane_start ignored
+  // during a half-iteration must not queue a reload of its block behind the running one.
+  logic start_taken;
+  logic block_in;
+
+  always_ff @(posedge clk) begin
+    block_in <= lane_block;
+  end
+
   // status packets
   logic [5:0]                     result_index;
   logic [mbist_pkg::RESULT_W-1:0] result_word;
@@ -251,8 +260,8 @@ module interleaver_top
     .invalidate(tables_invalidate),
     .done(reload_done),
     .busy(reload_busy),
-    .lane_start(lane_start_taken),
-    .lane_block(lane_block),
+    .lane_start(start_taken),
+    .lane_block(block_in),
     .table_en(reload_table_en),
     .table_block(reload_table_block),
     .table_addr(reload_table_addr),
@@ -337,6 +346,7 @@ module interleaver_top
     .wr_req(wr_req),
     .bcast(bcast),
     .banks_idle(banks_idle),
+    .start_taken(start_taken),
     .lane_done(lane_done),
     .half_running(half_running)
   );

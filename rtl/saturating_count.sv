@@ -9,8 +9,6 @@ module saturating_count #(
 
   localparam int LEAVES = (WIDTH < 2) ? 2 : (1 << $clog2(WIDTH));
 
-  logic [LIMIT-1:0] node [1:2*LEAVES-1] /* verilator split_var */;
-
   // merge two saturated thermometers
   function automatic logic [LIMIT-1:0] merge(input logic [LIMIT-1:0] left, input logic [LIMIT-1:0] right);
     logic [LIMIT:0] left_full;
@@ -27,21 +25,20 @@ module saturating_count #(
     return sum;
   endfunction
 
-  // leaves
-  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
-    if (leaf < WIDTH) begin : g_bit
-      assign node[LEAVES + leaf] = {{(LIMIT-1){1'b0}}, bits[leaf]};
-    end
-    else begin : g_pad
-      assign node[LEAVES + leaf] = '0;
+  // balanced tree over the leaves, heap order
+  // With no bit set the count is zero, so the tree is skipped, which keeps simulation fast.
+  always_comb begin
+    logic [LIMIT-1:0] node [1:2*LEAVES-1];
+    at_least = '0;
+    if (|bits) begin
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        node[LEAVES + leaf] = (leaf < WIDTH) ? {{(LIMIT-1){1'b0}}, bits[leaf]} : '0;
+      end
+      for (int index = LEAVES - 1; index >= 1; index--) begin
+        node[index] = merge(node[2*index], node[2*index+1]);
+      end
+      at_least = node[1];
     end
   end
-
-  // balanced tree
-  for (genvar index = 1; index < LEAVES; index++) begin : g_tree
-    assign node[index] = merge(node[2*index], node[2*index+1]);
-  end
-
-  assign at_least = node[1];
 
 endmodule

@@ -29,6 +29,7 @@ module spine
   input  logic [PARTITIONS-1:0]     banks_idle,
 
   // half-iteration state
+  output logic                      start_taken,
   output logic                      lane_done,
   output logic                      half_running
 );
@@ -68,6 +69,7 @@ module spine
 
   assign done_rise = done_seen & ~done_seen_last;
   assign start_accept = start_in & (~half_running | done_rise);
+  assign start_taken = start_accept;
 
   // reservation queues
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue

@@ -103,17 +103,26 @@ module spine_arbiter
   end
 
   // grants per bank, the lesser of the heads asking and the room
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      candidates[bank] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        candidates[bank][0] = candidates[bank][0] | bank_select[lane][bank];
-        for (int k = 2; k <= LIMIT; k++) begin
-          candidates[bank][k-1] = candidates[bank][k-1] | (bank_select[lane][bank] & rank[lane][k-2]);
-        end
-      end
-      granted[bank] = candidates[bank] & room[bank];
+  logic [LIMIT-2:0][LANES-1:0] ranked;
+
+  for (genvar k = 0; k < LIMIT - 1; k++) begin : g_ranked
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign ranked[k][lane] = rank[lane][k];
     end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_granted
+    logic [LANES-1:0] asking;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_asking
+      assign asking[lane] = bank_select[lane][bank];
+    end
+
+    assign candidates[bank][0] = |asking;
+    for (genvar k = 2; k <= LIMIT; k++) begin : g_k
+      assign candidates[bank][k-1] = |(asking & ranked[k-2]);
+    end
+    assign granted[bank] = candidates[bank] & room[bank];
   end
 
   // occupancy model

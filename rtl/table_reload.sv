@@ -17,7 +17,7 @@ module table_reload
   output logic                        done,
   output logic                        busy,
 
-  // half-iteration start, registered by the top
+  // half-iteration start as accepted by the spine, and its block
   input  logic                        lane_start,
   input  logic                        lane_block,
 
@@ -39,13 +39,20 @@ module table_reload
   localparam logic [PRM_ADDR_W-1:0] ADDR_PARTITION = {PAGE_CONTROL, CONTROL_PARTITION};
   localparam logic [PRM_ADDR_W-1:0] ADDR_STATUS = {PAGE_CONTROL, CONTROL_STATUS};
 
+  // An HSPA+ AGU queues its first address 11 cycles after its tables become valid, but a
+  // lane_start sent right after CONFIG DONE reaches it 3 cycles after that. CONFIG DONE
+  // therefore waits 12 cycles, so that the first half-iteration after a CONFIG finds the
+  // address queues primed like every later one.
+  localparam logic [8:0] SETTLE_CYCLES = 9'd12;
+
   typedef enum logic [2:0] {
     IDLE,
     CLEAR,
     NUMBER,
     WORDS,
     DRAIN,
-    FINISH
+    FINISH,
+    SETTLE
   } state_t;
 
   state_t       state;
@@ -54,7 +61,6 @@ module table_reload
   logic         tables_valid;
   logic         loaded_block;
   logic         awaiting_config;
-  logic         invalidate_pending;
   logic         pending;
   logic         pending_block;
   logic [1:0]   partition;
@@ -81,7 +87,6 @@ module table_reload
       tables_valid <= 1'b0;
       loaded_block <= 1'b0;
       awaiting_config <= 1'b1;
-      invalidate_pending <= 1'b0;
       pending <= 1'b0;
       prm_valid <= '0;
       word_valid <= 1'b0;
@@ -96,7 +101,6 @@ module table_reload
         pending_block <= lane_block;
       end
       if (invalidate) begin
-        invalidate_pending <= 1'b1;
         awaiting_config <= 1'b1;
         tables_valid <= 1'b0;
       end
@@ -109,13 +113,7 @@ module table_reload
             busy <= 1'b1;
             state <= CLEAR;
           end
-          else if (invalidate_pending) begin
-            invalidate_pending <= 1'b0;
-            prm_valid <= '1;
-            prm_addr <= ADDR_STATUS;
-            prm_data <= 32'd0;
-          end
-          else if (need_reload) begin
+          else if (need_reload && !invalidate) begin
             reload_block <= pending_block;
             from_decoder <= 1'b0;
             busy <= 1'b1;
@@ -166,18 +164,39 @@ module table_reload
           prm_data <= {30'd0, reload_block, 1'b1};
           tables_valid <= 1'b1;
           loaded_block <= reload_block;
-          busy <= 1'b0;
-          done <= from_decoder;
+          word <= 9'd0;
           if (from_decoder) begin
             awaiting_config <= 1'b0;
+            state <= SETTLE;
           end
-          state <= IDLE;
+          else begin
+            busy <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        SETTLE: begin
+          word <= word + 9'd1;
+          if (word == SETTLE_CYCLES - 9'd1) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+            state <= IDLE;
+          end
         end
 
         default: begin
           state <= IDLE;
         end
       endcase
+
+      // The invalidation leaves on the edge at which the decoder commits to a CONFIG or MBIST.
+      // A lane_start sampled in that cycle then meets it at the partition's pins, so the
+      // partition defers that start instead of running it on the old tables.
+      if (invalidate) begin
+        prm_valid <= '1;
+        prm_addr <= ADDR_STATUS;
+        prm_data <= 32'd0;
+      end
 
       if (word_valid) begin
         prm_valid <= '1;

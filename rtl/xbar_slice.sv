@@ -18,9 +18,6 @@ module xbar_slice
 
   logic [LANES-1:0]             match;
   logic [ENTRY_W-1:0]           entry [LANES];
-  logic [LIMIT-1:0]             prefix [LEVELS+1][LANES] /* verilator split_var */;
-  logic [LIMIT-1:0]             rank [LANES];
-  logic [LANES-1:0]             select [4];
 
   function automatic logic [LIMIT-1:0] merge(input logic [LIMIT-1:0] left, input logic [LIMIT-1:0] right);
     logic [LIMIT:0] left_full;
@@ -41,45 +38,43 @@ module xbar_slice
   for (genvar lane = 0; lane < LANES; lane++) begin : g_match
     assign match[lane] = requests[REQ_W*lane + REQ_W - 1] & (requests[REQ_W*lane + ENTRY_W +: BANK_W] == bank_id);
     assign entry[lane] = requests[REQ_W*lane +: ENTRY_W];
-    assign prefix[0][lane] = {{(LIMIT-1){1'b0}}, match[lane]};
   end
 
-  // inclusive prefix count, Sklansky
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      localparam int PARTNER = (lane & ~((2 << level) - 1)) + (1 << level) - 1;
-      if ((lane >> level) % 2 == 1) begin : g_merge
-        assign prefix[level+1][lane] = merge(prefix[level][lane], prefix[level][PARTNER]);
-      end
-      else begin : g_pass
-        assign prefix[level+1][lane] = prefix[level][lane];
-      end
-    end
-  end
-
-  // rank among the matches ahead
-  assign rank[0] = '0;
-  for (genvar lane = 1; lane < LANES; lane++) begin : g_rank
-    assign rank[lane] = prefix[LEVELS][lane-1];
-  end
-
-  // slot select, one-hot per slot
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    assign select[0][lane] = match[lane] & ~rank[lane][0];
-    assign select[1][lane] = match[lane] & rank[lane][0] & ~rank[lane][1];
-    assign select[2][lane] = match[lane] & rank[lane][1] & ~rank[lane][2];
-    assign select[3][lane] = match[lane] & rank[lane][2];
-  end
-
+  // The request of rank k, its inclusive prefix count (Sklansky) less one, goes to slot k.
+  // A cycle with no request for this bank skips the count, which keeps idle banks cheap in
+  // simulation and changes no result.
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      slot_entry[slot] = '0;
+    logic [LIMIT-1:0] prefix [LEVELS+1][LANES];
+    logic [LIMIT-1:0] rank;
+    logic [3:0]       select;
+    slot_valid = '0;
+    slot_entry = '0;
+    if (|match) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        slot_entry[slot] = slot_entry[slot] | ({ENTRY_W{select[slot][lane]}} & entry[lane]);
+        prefix[0][lane] = {{(LIMIT-1){1'b0}}, match[lane]};
       end
+      for (int level = 0; level < LEVELS; level++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if ((lane >> level) % 2 == 1) begin
+            prefix[level+1][lane] = merge(prefix[level][lane], prefix[level][(lane & ~((2 << level) - 1)) + (1 << level) - 1]);
+          end
+          else begin
+            prefix[level+1][lane] = prefix[level][lane];
+          end
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        rank = (lane == 0) ? '0 : prefix[LEVELS][lane-1];
+        select[0] = match[lane] & ~rank[0];
+        select[1] = match[lane] & rank[0] & ~rank[1];
+        select[2] = match[lane] & rank[1] & ~rank[2];
+        select[3] = match[lane] & rank[2];
+        for (int slot = 0; slot < 4; slot++) begin
+          slot_entry[slot] = slot_entry[slot] | ({ENTRY_W{select[slot]}} & entry[lane]);
+        end
+      end
+      slot_valid = prefix[LEVELS][LANES-1];
     end
   end
-
-  assign slot_valid = prefix[LEVELS][LANES-1];
 
 endmodule

@@ -13,6 +13,8 @@ module spine
   output logic [LANES-1:0]        grant_tag,
   input  logic [LANES*REQ_W-1:0]  wr_req,
   output logic [LANES*REQ_W-1:0]  bcast,
+  input  logic [PARTITIONS-1:0]   banks_idle,
+  output logic                    start_taken,
   output logic                    lane_done,
   output logic                    half_running
 );
@@ -44,6 +46,7 @@ module spine
     end
   end
 
+  assign start_taken = start_in;
   assign grant = '0;
   assign grant_tag = '0;
   assign bcast = '0;
