@@ -236,8 +236,10 @@ follow from f1 and f2 of 3GPP TS 36.212, Table 5.1.3-3. For example, K = 40
 
 A CONFIG packet has 1 or 2 payload words for HSPA+ and 7 or 14 for LTE. After a
 CONFIG the block derives both code blocks' tables into the two top tables, loads
-block 0 into the partitions and sends a CONFIG DONE packet. Until then a
-``lane_start`` waits.
+block 0 into the partitions, lets the address generators fill their queues for a
+first half-iteration with ``lane_dir`` = 0, and then sends a CONFIG DONE packet.
+A ``lane_start`` before that waits. Preprocessing takes about 6,200 cycles per
+LTE 6,144 block and about 21,400 per HSPA+ 5,114 block.
 
 Status packets
 --------------
