@@ -239,7 +239,7 @@ CONFIG the block derives both code blocks' tables into the two top tables, loads
 block 0 into the partitions, lets the address generators fill their queues for a
 first half-iteration with ``lane_dir`` = 0, and then sends a CONFIG DONE packet.
 A ``lane_start`` before that waits. Preprocessing takes about 6,200 cycles per
-LTE 6,144 block and about 21,400 per HSPA+ 5,114 block.
+LTE 6,144 block and about 2,100 per HSPA+ 5,114 block.
 
 Status packets
 --------------

@@ -1,9 +1,10 @@
 // Preprocessing unit: derives the top table of each code block from K (and, for LTE, the
-// forward differences of the CONFIG packet). The table holds the register image that the
-// partitions' parameter files describe, and for HSPA+ the base sequence and its logarithm in
-// bits [17:0]. We work serially and mostly read-modify-write the table, one field at a time:
-// HSPA+ derives R, p, C and W, writes s and log, the row data, the pruning map and the lane
-// start states from a walk over the whole matrix; LTE walks both polynomials once over x.
+// forward differences of the CONFIG packet). For HSPA+ we write the base sequence with the
+// global fields in one pass over the table and merge its logarithm in a second, while a row
+// unit finds r_i and r_i^-1 by Euclid's algorithm and hands its fields to a slot writer that
+// merges them between the table accesses. The pruning map, the deinterleave start states and
+// a walk that passes whole columns for the interleave start states follow. LTE walks both
+// polynomials once over x.
 module preproc
   import ilv_pkg::*;
   import agu_pkg::*;
@@ -34,60 +35,58 @@ module preproc
   input  logic [1:0][31:0]      table_rd_data
 );
 
-  // fields of a read-modify-write
-  localparam logic [1:0] FIELD_NONE = 2'd0;
-  localparam logic [1:0] FIELD_LOG = 2'd1;
-  localparam logic [1:0] FIELD_SLOT = 2'd2;
-
   typedef enum logic [5:0] {
     IDLE,
     BLOCK,
-    LTE_CLEAR,
     LTE_CONVERT,
     LTE_CONVERT_WAIT,
-    LTE_GLOBAL,
+    LTE_CLEAR,
     LTE_WALK,
     LTE_LANE,
     HSPA_PRIME,
     HSPA_COLUMNS,
     HSPA_ROWS,
+    HSPA_ROWS_WAIT,
     HSPA_WIDTH,
-    HSPA_WIDTH_MOD,
+    HSPA_WIDTH_WAIT,
     HSPA_WIDTH_CHECK,
     HSPA_BASE,
-    HSPA_BASE_NEXT,
-    HSPA_LOG,
-    HSPA_LOG_NEXT,
-    HSPA_LOG_BASE,
-    HSPA_ROW,
-    HSPA_ROW_TEST,
-    HSPA_ROW_REDUCE,
-    HSPA_ROW_START,
-    HSPA_ROW_INVERSE,
-    HSPA_ROW_WRITE,
-    HSPA_ROW_ORIGINAL,
-    HSPA_ROW_NEXT,
-    HSPA_GLOBAL,
-    HSPA_MAP,
-    HSPA_MAP_BIT,
+    HSPA_LOG_READ,
+    HSPA_LOG_WRITE,
+    HSPA_LOG_STEP,
+    HSPA_ROW_WAIT,
+    HSPA_MAP_READ,
+    HSPA_MAP_LAST,
+    HSPA_MAP_LOW,
     HSPA_MAP_HIGH,
-    HSPA_MAP_NEXT,
     HSPA_LANE,
     HSPA_LANE_READ,
     HSPA_LANE_WRITE,
-    HSPA_LANE_NEXT,
+    HSPA_LANE_STEP,
     HSPA_WALK,
+    HSPA_WALK_LOW,
+    HSPA_WALK_HIGH,
     HSPA_WALK_COLUMN,
-    HSPA_WALK_STEP,
+    HSPA_WALK_SCAN,
+    HSPA_WALK_START,
     HSPA_WALK_LENGTH,
-    BLOCK_DONE,
-    MERGE_READ,
-    MERGE_WRITE,
-    DIVIDE
+    HSPA_WALK_DRAIN,
+    BLOCK_DONE
   } state_t;
 
+  typedef enum logic [2:0] {
+    ROW_IDLE,
+    ROW_CANDIDATE,
+    ROW_REDUCE_WAIT,
+    ROW_EUCLID,
+    ROW_EUCLID_WAIT,
+    ROW_WRITE_PRIME,
+    ROW_WRITE_ORIGINAL
+  } row_state_t;
+
   state_t       state;
-  state_t       resume;
+  row_state_t   row_state;
+  logic         rows_done;
 
   // block
   logic         block;
@@ -98,28 +97,44 @@ module preproc
   logic [8:0]   width;
   logic         eight_lanes;
 
-  // table access and the read-modify-write of one field
-  logic [7:0]   merge_addr;
-  logic [1:0]   merge_field;
-  logic [13:0]  merge_value;
-  logic [31:0]  merged;
-  logic [31:0]  read_word;
+  // table port and slot writer
   logic [31:0]  table_now;
-  logic         direct_write;
-  logic [7:0]   direct_addr;
-  logic [31:0]  direct_data;
+  logic         main_en;
+  logic         main_we;
+  logic [7:0]   main_addr;
+  logic [31:0]  main_data;
+  logic         main_yield;
+  logic         writer_go;
+  logic         port_taken;
+  logic         slot_valid;
+  logic [7:0]   slot_addr;
+  logic [13:0]  slot_value;
+  logic         slot_writing;
+  logic         main_push;
+  logic [7:0]   main_push_addr;
+  logic [13:0]  main_push_value;
+  logic         row_push;
+  logic [7:0]   row_push_addr;
+  logic [13:0]  row_push_value;
 
-  // serial division
+  // divider, shared by the setup, the LTE conversion and the row unit
   logic         divide_start;
   logic [12:0]  divide_dividend;
   logic [8:0]   divide_divisor;
-  logic [3:0]   divide_first;
+  logic [10:0]  divide_multiplicand;
   logic         divide_busy;
   logic [12:0]  quotient;
   logic [12:0]  remainder;
+  logic [10:0]  product;
+  logic         main_divide;
+  logic [12:0]  main_dividend;
+  logic [8:0]   main_divisor;
+  logic         row_divide;
+  logic [12:0]  row_dividend;
+  logic [8:0]   row_divisor;
 
   // LTE
-  logic [2:0]   index;
+  logic [3:0]   index;
   logic [5:0][12:0] lte_value;
   logic [12:0]  lte_p;
   logic [12:0]  lte_d1;
@@ -137,7 +152,7 @@ module preproc
   logic [8:0]   walk_offset;
   logic         lane_written;
   logic [13:0]  lane_value;
-  logic [13:0]  global_value;
+  logic [13:0]  lte_global;
 
   // HSPA+ block
   logic [4:0]   rows;
@@ -147,6 +162,7 @@ module preproc
   logic [4:0]   rom_root;
   logic [8:0]   prime;
   logic [4:0]   root;
+  logic [2:0]   root_top;
   logic [8:0]   columns;
   logic [8:0]   modulus;
   logic [1:0]   column_case;
@@ -160,25 +176,35 @@ module preproc
   logic [12:0]  rows_times_p;
   logic [12:0]  rows_times_p_minus_1;
   logic [12:0]  rows_times_columns;
+  logic [13:0]  hspa_global;
 
-  // base sequence s(j) and its logarithm
+  // base sequence s(j) = v^j mod p
   logic [8:0]   column;
-  logic [8:0]   base;
   logic [8:0]   shift;
   logic [8:0]   column_value;
+  logic [8:0]   power;
+  logic [8:0]   power_partial;
+  logic [2:0]   power_left;
+  logic [8:0]   power_operand;
+  logic         power_bit;
+  logic [8:0]   power_step;
+  logic [10:0]  power_sum;
+  logic [10:0]  power_once;
+  logic [10:0]  power_twice;
 
-  // rows
+  // row unit
   logic [4:0]   row;
   logic [4:0]   original;
-  logic [8:0]   row_prime;
   logic [7:0]   row_r;
   logic [7:0]   inverse;
-  logic [7:0]   product;
-  logic [8:0]   product_sum;
   logic [4:0]   rank;
   logic         partial_seen;
-  logic [4:0]   last_row;
   logic [7:0]   partial_r;
+  logic [8:0]   euclid_divisor;
+  logic [10:0]  coefficient;
+  logic [10:0]  coefficient_before;
+  logic [10:0]  coefficient_next;
+  logic [10:0]  coefficient_wrapped;
 
   // pruning map
   logic [7:0]   map_k;
@@ -186,24 +212,35 @@ module preproc
   logic [15:0]  map_bits;
   logic [8:0]   map_count;
   logic [4:0]   map_ones;
+  logic         map_pending;
+  logic [3:0]   map_column;
+  logic [3:0]   group;
 
   // lane start states
   logic [4:0]   lane;
   logic [12:0]  lane_base;
   logic [8:0]   share;
+  logic [8:0]   share_next;
+  logic [12:0]  lane_next_base;
   logic [4:0]   lane_row;
   logic [9:0]   lane_column;
   logic [2:0][13:0] lane_rows;
   logic [12:0]  remaining;
+  logic [12:0]  remaining_next;
 
   // interleave walk
   logic [4:0]   walk_row;
   logic [4:0]   walk_original;
   logic [12:0]  walk_index;
-  logic [12:0]  walk_position;
+  logic [12:0]  target;
+  logic         seek_end;
+  logic [12:0]  passed;
   logic [12:0]  start_position;
   logic [12:0]  start_slot;
+  logic [12:0]  walk_position;
   logic         map_bit;
+  logic [4:0]   column_count;
+  logic [12:0]  column_end;
   logic         pruned;
 
   preproc_divide u_divide (
@@ -212,10 +249,11 @@ module preproc
     .start(divide_start),
     .dividend(divide_dividend),
     .divisor(divide_divisor),
-    .first_step(divide_first),
+    .multiplicand(divide_multiplicand),
     .busy(divide_busy),
     .quotient(quotient),
-    .remainder(remainder)
+    .remainder(remainder),
+    .product(product)
   );
 
   preproc_primes u_primes (
@@ -265,14 +303,28 @@ module preproc
   assign table_now = block ? table_rd_data[1] : table_rd_data[0];
   assign block_size = block ? k[1] : k[0];
   assign shift = (column_case == COLUMNS_P_MINUS_1) ? 9'd1 : 9'd0;
-  assign product_sum = {1'b0, product} + {1'b0, row_r};
   assign map_k_sum = {1'b0, map_k} + {1'b0, partial_r};
+  assign map_column = column[3:0] - 4'd1;
+  assign group = 4'(column[8:4] - 5'd1);
   assign remaining = size - lane_base;
+  assign lane_next_base = lane_base + 13'(width);
+  assign remaining_next = size - lane_next_base;
+  assign share_next = (lane_next_base >= size) ? 9'd0 : ((remaining_next < 13'(width)) ? remaining_next[8:0] : width);
 
-  // column field of table word j during the first HSPA+ pass
+  // product by v mod p, one Horner step per cycle
+  // A step doubles the partial product, adds the multiplicand for a set bit of v and takes
+  // off p or 2p. That is one cycle for v = 2 or 3, two for 5 to 7 and four for 19.
+  assign power_operand = (power_left == root_top) ? power : power_partial;
+  assign power_bit = root[power_left - 3'd1];
+  assign power_sum = {1'b0, power_operand, 1'b0} + (power_bit ? {2'b00, power} : 11'd0);
+  assign power_once = power_sum - {2'b00, prime};
+  assign power_twice = power_sum - {1'b0, prime, 1'b0};
+  assign power_step = !power_twice[10] ? power_twice[8:0] : (!power_once[10] ? power_once[8:0] : power_sum[8:0]);
+
+  // column field of table word j in the first pass
   always_comb begin
     if (column <= modulus - 9'd1) begin
-      column_value = base - shift;
+      column_value = power - shift;
     end
     else if (column == prime && column_case == COLUMNS_P_PLUS_1) begin
       column_value = prime;
@@ -282,19 +334,35 @@ module preproc
     end
   end
 
+  // global slots 0 to 7
+  // Slot 7 holds the matrix row of the last original row, which is row 0 in every pattern.
   always_comb begin
-    map_ones = 5'd0;
-    for (int b = 0; b < 16; b++) begin
-      map_ones = map_ones + 5'(map_bits[b]);
-    end
+    case (column[2:0])
+      3'd0: hspa_global = {7'd0, pattern, exchange, column_case, 2'b01};
+      3'd1: hspa_global = {1'b0, size};
+      3'd2: hspa_global = {5'd0, width};
+      3'd3: hspa_global = {5'd0, prime};
+      3'd4: hspa_global = {5'd0, modulus};
+      3'd5: hspa_global = {5'd0, columns};
+      3'd6: hspa_global = {4'd0, full_rows, rows};
+      default: hspa_global = 14'd0;
+    endcase
   end
 
-  // interleave walk: whole pruned rows and the pruned columns of the partial row
-  assign pruned = (walk_original >= full_rows) | (partial & (walk_original == partial_row) & map_bit);
-
-  // LTE lane slot and global slot values
   always_comb begin
-    case (index)
+    case (column[3:0])
+      4'd0: lte_global = {12'd0, eight_lanes, 1'b0};
+      4'd1: lte_global = {1'b0, size};
+      4'd2: lte_global = {5'd0, width};
+      4'd8: lte_global = {1'b0, lte_value[1]};
+      4'd9: lte_global = {1'b0, lte_value[5]};
+      default: lte_global = 14'd0;
+    endcase
+  end
+
+  // LTE lane slot values
+  always_comb begin
+    case (index[2:0])
       3'd0: lane_value = {1'b0, lte_p};
       3'd1: lane_value = {1'b0, lte_d1};
       3'd2: lane_value = {1'b0, lte_q};
@@ -306,86 +374,233 @@ module preproc
   end
 
   always_comb begin
-    case (index)
-      3'd0: global_value = {12'd0, eight_lanes, 1'b0};
-      3'd1: global_value = {1'b0, size};
-      3'd2: global_value = {5'd0, width};
-      3'd3: global_value = {1'b0, lte_value[1]};
-      default: global_value = {1'b0, lte_value[5]};
-    endcase
+    map_ones = 5'd0;
+    for (int b = 0; b < 16; b++) begin
+      map_ones = map_ones + 5'(map_bits[b]);
+    end
   end
+
+  // pruned positions of the walked column
+  assign map_bit = map_bits[column[3:0]];
+  assign column_count = full_rows - 5'(map_bit);
+  assign column_end = passed + 13'(column_count);
+  assign pruned = (walk_original >= full_rows) | (partial & (walk_original == partial_row) & map_bit);
+  assign walk_position = times_rows(rows, column) + 13'(walk_row);
 
   // table port
-  always_comb begin
-    case (merge_field)
-      FIELD_SLOT: merged = {merge_value, table_now[17:0]};
-      FIELD_LOG: merged = {table_now[31:18], merge_value[8:0], table_now[8:0]};
-      default: merged = table_now;
-    endcase
-  end
+  // The slot writer merges a 14-bit slot field into a word by a read and a write in the two
+  // following cycles. It starts only where the main sequence yields, and that sequence then
+  // waits until the port is free again. The next request may be loaded in the write cycle,
+  // which still uses the old address and value.
+  assign writer_go = slot_valid & main_yield & ~slot_writing;
+  assign port_taken = writer_go | slot_writing;
 
   always_comb begin
-    table_en = 1'b0;
-    table_we = 1'b0;
-    table_addr = merge_addr;
-    table_wr_data = merged;
-    if (direct_write) begin
+    table_en = main_en;
+    table_we = main_we;
+    table_addr = main_addr;
+    table_wr_data = main_data;
+    if (slot_writing) begin
       table_en = 1'b1;
       table_we = 1'b1;
-      table_addr = direct_addr;
-      table_wr_data = direct_data;
+      table_addr = slot_addr;
+      table_wr_data = {slot_value, table_now[17:0]};
     end
-    else if (state == MERGE_READ) begin
+    else if (writer_go) begin
       table_en = 1'b1;
-    end
-    else if (state == MERGE_WRITE) begin
-      table_en = 1'b1;
-      table_we = 1'b1;
+      table_we = 1'b0;
+      table_addr = slot_addr;
     end
   end
 
   assign table_block = block;
 
   always_comb begin
-    direct_write = 1'b0;
-    direct_addr = 8'd0;
-    direct_data = 32'd0;
+    main_en = 1'b0;
+    main_we = 1'b0;
+    main_addr = column[7:0];
+    main_data = 32'd0;
     case (state)
       LTE_CLEAR: begin
-        direct_write = 1'b1;
-        direct_addr = column[7:0];
-      end
-      LTE_GLOBAL: begin
-        direct_write = 1'b1;
-        direct_addr = (index <= 3'd2) ? {5'd0, index} : 8'(index) + 8'd5;
-        direct_data = {global_value, 18'd0};
+        main_en = 1'b1;
+        main_we = 1'b1;
+        main_data = {(column < 9'd16) ? lte_global : 14'd0, 18'd0};
       end
       LTE_LANE: begin
-        direct_write = 1'b1;
-        direct_addr = 8'(SLOT_LANE) + {1'b0, walk_bank, index};
-        direct_data = {lane_value, 18'd0};
+        main_en = 1'b1;
+        main_we = 1'b1;
+        main_addr = 8'(SLOT_LANE) + {1'b0, walk_bank, index[2:0]};
+        main_data = {lane_value, 18'd0};
       end
       HSPA_BASE: begin
-        direct_write = 1'b1;
-        direct_addr = column[7:0];
-        direct_data = {23'd0, column_value};
+        main_en = 1'b1;
+        main_we = 1'b1;
+        main_data = {(column < 9'd8) ? hspa_global : 14'd0, 9'd0, column_value};
+      end
+      HSPA_LOG_READ: begin
+        main_en = 1'b1;
+        main_addr = 8'(power - shift);
+      end
+      HSPA_LOG_WRITE: begin
+        main_en = 1'b1;
+        main_we = 1'b1;
+        main_addr = 8'(power - shift);
+        main_data = {table_now[31:18], column, table_now[8:0]};
+      end
+      HSPA_MAP_READ: begin
+        main_en = column < columns;
+        main_addr = (column <= modulus - 9'd1) ? map_k : column[7:0];
+      end
+      HSPA_LANE_READ: begin
+        main_en = index != 4'd3;
+        main_addr = 8'(SLOT_ORIGINAL_ROW) + {3'd0, lane_row} + {4'd0, index};
+      end
+      HSPA_WALK: begin
+        main_en = partial;
+        main_addr = 8'(SLOT_MAP) + {3'd0, column[7:4], 1'b0};
+      end
+      HSPA_WALK_LOW: begin
+        main_en = 1'b1;
+        main_addr = 8'(SLOT_MAP) + {3'd0, column[7:4], 1'b1};
       end
       default: begin
       end
     endcase
   end
 
-  // sequence
+  // The row unit writes slots 12 to 83, so the first pass yields only past them.
+  always_comb begin
+    case (state)
+      HSPA_BASE: main_yield = column >= 9'(SLOT_ROW + 20);
+      HSPA_LOG_READ,
+      HSPA_LOG_STEP,
+      HSPA_ROW_WAIT,
+      HSPA_MAP_LAST,
+      HSPA_MAP_LOW,
+      HSPA_MAP_HIGH,
+      HSPA_LANE,
+      HSPA_LANE_WRITE,
+      HSPA_LANE_STEP,
+      HSPA_WALK,
+      HSPA_WALK_HIGH,
+      HSPA_WALK_COLUMN,
+      HSPA_WALK_SCAN,
+      HSPA_WALK_START,
+      HSPA_WALK_LENGTH,
+      HSPA_WALK_DRAIN: main_yield = 1'b1;
+      HSPA_MAP_READ: main_yield = ~map_pending;
+      HSPA_LANE_READ: main_yield = index == 4'd0;
+      default: main_yield = 1'b0;
+    endcase
+  end
+
+  // slot writer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 1'b0;
+      slot_writing <= 1'b0;
+    end
+    else begin
+      slot_writing <= writer_go;
+      if (writer_go) begin
+        slot_valid <= 1'b0;
+      end
+      else if (main_push | row_push) begin
+        slot_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_push) begin
+      slot_addr <= row_push_addr;
+      slot_value <= row_push_value;
+    end
+    else if (main_push) begin
+      slot_addr <= main_push_addr;
+      slot_value <= main_push_value;
+    end
+  end
+
+  // slot requests of the main sequence
+  always_comb begin
+    main_push = 1'b0;
+    main_push_addr = 8'(SLOT_LANE) + {lane[3:0], 3'd0};
+    main_push_value = {1'b0, start_slot};
+    case (state)
+      HSPA_MAP_LOW: begin
+        main_push = ~slot_valid;
+        main_push_addr = 8'(SLOT_MAP) + {3'd0, group, 1'b0};
+        main_push_value = map_bits[13:0];
+      end
+      HSPA_MAP_HIGH: begin
+        main_push = ~slot_valid;
+        main_push_addr = 8'(SLOT_MAP) + {3'd0, group, 1'b1};
+        main_push_value = {3'd0, map_count, map_bits[15:14]};
+      end
+      HSPA_LANE_WRITE: begin
+        main_push = ~slot_valid;
+        main_push_addr = 8'(SLOT_LANE) + {lane[3:0], 3'd2} + {4'd0, index};
+        case (index)
+          4'd0: main_push_value = {1'b0, lane_column[7:0], lane_row};
+          4'd1: main_push_value = lane_rows[0];
+          4'd2: main_push_value = lane_rows[1];
+          4'd3: main_push_value = lane_rows[2];
+          default: main_push_value = {5'd0, share};
+        endcase
+      end
+      HSPA_WALK_START: begin
+        main_push = ~slot_valid;
+      end
+      HSPA_WALK_LENGTH: begin
+        main_push = ~slot_valid;
+        main_push_addr = 8'(SLOT_LANE) + {lane[3:0], 3'd1};
+        main_push_value = {1'b0, walk_position - start_position};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // divider operands
+  always_comb begin
+    main_divide = 1'b0;
+    main_dividend = size;
+    main_divisor = columns;
+    case (state)
+      LTE_CONVERT: begin
+        main_divide = 1'b1;
+        main_dividend = lte_value[index[2:0]];
+        main_divisor = width;
+      end
+      HSPA_ROWS: begin
+        main_divide = 1'b1;
+      end
+      HSPA_WIDTH: begin
+        main_divide = 1'b1;
+        main_dividend = (size + 13'd15) >> 4;
+        main_divisor = 9'd5;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign divide_start = main_divide | row_divide;
+  assign divide_dividend = row_divide ? row_dividend : main_dividend;
+  assign divide_divisor = row_divide ? row_divisor : main_divisor;
+  assign divide_multiplicand = coefficient;
+
+  // main sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      block <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      divide_start <= 1'b0;
     end
     else begin
       done <= 1'b0;
-      divide_start <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
@@ -401,15 +616,14 @@ module preproc
           size <= block_size;
           lte_value <= block ? {e4[1], e3[1], e2[1], e1[1], d2[1], d1[1]} : {e4[0], e3[0], e2[0], e1[0], d2[0], d1[0]};
           column <= 9'd0;
-          index <= 3'd0;
+          index <= 4'd0;
           if (!hspa) begin
             eight_lanes <= block_size[3:0] != 4'd0;
             width <= (block_size[3:0] != 4'd0) ? block_size[11:3] : block_size[12:4];
-            state <= LTE_CLEAR;
+            state <= LTE_CONVERT;
           end
           else begin
             eight_lanes <= 1'b0;
-            prime_index <= 6'd0;
             if (block_size <= 13'd159) begin
               rows <= 5'd5;
               pattern <= 2'd0;
@@ -426,39 +640,28 @@ module preproc
           end
         end
 
-        // LTE: clear, convert the differences, globals, then walk x with the lane captures
-        LTE_CLEAR: begin
-          column <= column + 9'd1;
-          if (column == 9'd255) begin
-            state <= LTE_CONVERT;
-          end
-        end
-
+        // LTE differences, table clear and walk over x
         LTE_CONVERT: begin
-          divide_start <= 1'b1;
-          divide_dividend <= lte_value[index];
-          divide_divisor <= width;
-          divide_first <= 4'd3;
-          resume <= LTE_CONVERT_WAIT;
-          state <= DIVIDE;
+          state <= LTE_CONVERT_WAIT;
         end
 
         LTE_CONVERT_WAIT: begin
-          lte_value[index] <= {quotient[3:0], remainder[8:0]};
-          if (index == 3'd5) begin
-            index <= 3'd0;
-            state <= LTE_GLOBAL;
-          end
-          else begin
-            index <= index + 3'd1;
-            state <= LTE_CONVERT;
+          if (!divide_busy) begin
+            lte_value[index[2:0]] <= {quotient[3:0], remainder[8:0]};
+            if (index == 4'd5) begin
+              index <= 4'd0;
+              state <= LTE_CLEAR;
+            end
+            else begin
+              index <= index + 4'd1;
+              state <= LTE_CONVERT;
+            end
           end
         end
 
-        LTE_GLOBAL: begin
-          index <= index + 3'd1;
-          if (index == 3'd4) begin
-            index <= 3'd0;
+        LTE_CLEAR: begin
+          column <= column + 9'd1;
+          if (column == 9'd255) begin
             lte_p <= 13'd0;
             lte_d1 <= lte_value[0];
             lte_q <= 13'd0;
@@ -474,7 +677,7 @@ module preproc
 
         LTE_WALK: begin
           if (walk_offset == 9'd0 && !lane_written) begin
-            index <= 3'd0;
+            index <= 4'd0;
             state <= LTE_LANE;
           end
           else if (walk_bank == (eight_lanes ? 4'd7 : 4'd15)) begin
@@ -499,18 +702,19 @@ module preproc
         end
 
         LTE_LANE: begin
-          index <= index + 3'd1;
-          if (index == 3'd6) begin
+          index <= index + 4'd1;
+          if (index == 4'd6) begin
             lane_written <= 1'b1;
             state <= LTE_WALK;
           end
         end
 
-        // HSPA+: p, C, the rows in use and W
+        // HSPA+ p, C, rows in use and W
         HSPA_PRIME: begin
           if (size >= 13'd481 && size <= 13'd530) begin
             prime <= 9'd53;
             root <= 5'd2;
+            root_top <= 3'd1;
             columns <= 9'd53;
             modulus <= 9'd52;
             column_case <= COLUMNS_P;
@@ -519,11 +723,9 @@ module preproc
           else if (size <= rows_times_p_plus_1) begin
             prime <= rom_prime;
             root <= rom_root;
+            root_top <= rom_root[4] ? 3'd4 : (rom_root[2] ? 3'd2 : 3'd1);
             modulus <= rom_prime - 9'd1;
             state <= HSPA_COLUMNS;
-          end
-          else begin
-            prime_index <= prime_index + 6'd1;
           end
         end
 
@@ -545,12 +747,13 @@ module preproc
 
         HSPA_ROWS: begin
           exchange <= (column_case == COLUMNS_P_PLUS_1) & (size == rows_times_columns);
-          divide_start <= 1'b1;
-          divide_dividend <= size;
-          divide_divisor <= columns;
-          divide_first <= 4'd4;
-          resume <= HSPA_WIDTH;
-          state <= DIVIDE;
+          state <= HSPA_ROWS_WAIT;
+        end
+
+        HSPA_ROWS_WAIT: begin
+          if (!divide_busy) begin
+            state <= HSPA_WIDTH;
+          end
         end
 
         HSPA_WIDTH: begin
@@ -559,23 +762,21 @@ module preproc
           partial <= remainder != 13'd0;
           full_rows <= quotient[4:0] + 5'(remainder != 13'd0);
           width <= 9'((size + 13'd15) >> 4);
-          divide_start <= 1'b1;
-          divide_dividend <= (size + 13'd15) >> 4;
-          divide_divisor <= 9'd5;
-          divide_first <= 4'd6;
-          resume <= HSPA_WIDTH_MOD;
-          state <= DIVIDE;
+          state <= HSPA_WIDTH_WAIT;
         end
 
-        HSPA_WIDTH_MOD: begin
-          width_mod5 <= remainder[2:0];
-          state <= HSPA_WIDTH_CHECK;
+        HSPA_WIDTH_WAIT: begin
+          if (!divide_busy) begin
+            width_mod5 <= remainder[2:0];
+            state <= HSPA_WIDTH_CHECK;
+          end
         end
 
         HSPA_WIDTH_CHECK: begin
           if (width_mod5 != 3'd0 && (rows == 5'd5 || width[0])) begin
             column <= 9'd0;
-            base <= 9'd1;
+            power <= 9'd1;
+            power_left <= root_top;
             state <= HSPA_BASE;
           end
           else begin
@@ -584,373 +785,283 @@ module preproc
           end
         end
 
-        // first pass: the column field of every word, s(j) for j up to p-2
+        // first pass, column field and global slots of every word
         HSPA_BASE: begin
-          column <= column + 9'd1;
-          if (column == 9'd255) begin
-            column <= 9'd0;
-            base <= 9'd1;
-            state <= HSPA_LOG;
-          end
-          else if (column < modulus - 9'd1) begin
-            divide_start <= 1'b1;
-            divide_dividend <= 13'(base * root);
-            divide_divisor <= prime;
-            divide_first <= 4'd4;
-            resume <= HSPA_BASE_NEXT;
-            state <= DIVIDE;
+          if (!port_taken) begin
+            if (column < modulus - 9'd1) begin
+              if (power_left == 3'd1) begin
+                power <= power_step;
+                power_left <= root_top;
+                column <= column + 9'd1;
+              end
+              else begin
+                power_partial <= power_step;
+                power_left <= power_left - 3'd1;
+              end
+            end
+            else begin
+              column <= column + 9'd1;
+            end
+            if (column == 9'd255) begin
+              column <= 9'd0;
+              power <= 9'd1;
+              power_left <= root_top;
+              state <= HSPA_LOG_READ;
+            end
           end
         end
 
-        HSPA_BASE_NEXT: begin
-          base <= remainder[8:0];
-          state <= HSPA_BASE;
+        // second pass, log_v into the word of each s(j)
+        HSPA_LOG_READ: begin
+          if (!port_taken) begin
+            power_partial <= power_step;
+            power_left <= power_left - 3'd1;
+            state <= HSPA_LOG_WRITE;
+          end
         end
 
-        // second pass: log_v at the word of each s(j)
-        HSPA_LOG: begin
-          if (column == modulus) begin
-            row <= 5'd0;
-            rank <= 5'd0;
-            partial_seen <= 1'b0;
-            prime_index <= 6'd0;
-            state <= HSPA_ROW;
+        HSPA_LOG_WRITE,
+        HSPA_LOG_STEP: begin
+          if (power_left > 3'd1) begin
+            power_partial <= power_step;
+            power_left <= power_left - 3'd1;
+            state <= HSPA_LOG_STEP;
           end
           else begin
-            merge_addr <= 8'(base - shift);
-            merge_field <= FIELD_LOG;
-            merge_value <= 14'(column);
-            resume <= HSPA_LOG_NEXT;
-            state <= MERGE_READ;
+            power <= (power_left == 3'd1) ? power_step : power_partial;
+            power_left <= root_top;
+            column <= column + 9'd1;
+            if (column == modulus - 9'd1) begin
+              state <= HSPA_ROW_WAIT;
+            end
+            else begin
+              state <= HSPA_LOG_READ;
+            end
           end
         end
 
-        HSPA_LOG_NEXT: begin
-          column <= column + 9'd1;
-          divide_start <= 1'b1;
-          divide_dividend <= 13'(base * root);
-          divide_divisor <= prime;
-          divide_first <= 4'd4;
-          resume <= HSPA_LOG_BASE;
-          state <= DIVIDE;
-        end
-
-        HSPA_LOG_BASE: begin
-          base <= remainder[8:0];
-          state <= HSPA_LOG;
-        end
-
-        // rows: q_i, r mod p-1 and its inverse, rank and partial flag of T(i)
-        HSPA_ROW: begin
-          if (row == 5'd0) begin
-            row_prime <= 9'd1;
-            state <= HSPA_ROW_REDUCE;
-          end
-          else begin
-            row_prime <= rom_prime;
-            divide_start <= 1'b1;
-            divide_dividend <= 13'(modulus);
-            divide_divisor <= rom_prime;
-            divide_first <= 4'd5;
-            resume <= HSPA_ROW_TEST;
-            state <= DIVIDE;
-          end
-        end
-
-        HSPA_ROW_TEST: begin
-          prime_index <= prime_index + 6'd1;
-          if (remainder == 13'd0) begin
-            state <= HSPA_ROW;
-          end
-          else begin
-            state <= HSPA_ROW_REDUCE;
-          end
-        end
-
-        HSPA_ROW_REDUCE: begin
-          divide_start <= 1'b1;
-          divide_dividend <= 13'(row_prime);
-          divide_divisor <= modulus;
-          divide_first <= 4'd5;
-          resume <= HSPA_ROW_START;
-          state <= DIVIDE;
-        end
-
-        // r^-1 by trying every multiple, at most p-2 cycles
-        HSPA_ROW_START: begin
-          row_r <= remainder[7:0];
-          product <= remainder[7:0];
-          inverse <= 8'd1;
-          state <= HSPA_ROW_INVERSE;
-        end
-
-        HSPA_ROW_INVERSE: begin
-          if (product == 8'd1) begin
-            state <= HSPA_ROW_WRITE;
-          end
-          else begin
-            inverse <= inverse + 8'd1;
-            product <= (product_sum >= modulus) ? 8'(product_sum - modulus) : product_sum[7:0];
-          end
-        end
-
-        HSPA_ROW_WRITE: begin
-          merge_addr <= 8'(SLOT_ROW) + {3'd0, row};
-          merge_field <= FIELD_SLOT;
-          merge_value <= {6'd0, row_r};
-          resume <= HSPA_ROW_ORIGINAL;
-          state <= MERGE_READ;
-        end
-
-        HSPA_ROW_ORIGINAL: begin
-          merge_addr <= 8'(SLOT_ORIGINAL_ROW) + {3'd0, original};
-          merge_field <= FIELD_SLOT;
-          merge_value <= {partial_seen, inverse, rank};
-          resume <= HSPA_ROW_NEXT;
-          state <= MERGE_READ;
-        end
-
-        HSPA_ROW_NEXT: begin
-          if (original < full_rows) begin
-            rank <= rank + 5'd1;
-          end
-          if (partial && original == partial_row) begin
-            partial_seen <= 1'b1;
-            partial_r <= row_r;
-          end
-          if (original == rows - 5'd1) begin
-            last_row <= row;
-          end
-          row <= row + 5'd1;
-          index <= 3'd0;
-          if (row == rows - 5'd1) begin
-            state <= HSPA_GLOBAL;
-          end
-          else begin
-            state <= HSPA_ROW;
-          end
-        end
-
-        // global slots 0 to 7
-        HSPA_GLOBAL: begin
-          merge_addr <= {5'd0, index};
-          merge_field <= FIELD_SLOT;
-          case (index)
-            3'd0: merge_value <= {7'd0, pattern, exchange, column_case, 2'b01};
-            3'd1: merge_value <= {1'b0, size};
-            3'd2: merge_value <= {5'd0, width};
-            3'd3: merge_value <= {5'd0, prime};
-            3'd4: merge_value <= {5'd0, modulus};
-            3'd5: merge_value <= {5'd0, columns};
-            3'd6: merge_value <= {4'd0, full_rows, rows};
-            default: merge_value <= {9'd0, last_row};
-          endcase
-          index <= index + 3'd1;
-          if (index == 3'd7) begin
-            resume <= HSPA_MAP;
-          end
-          else begin
-            resume <= HSPA_GLOBAL;
-          end
-          state <= MERGE_READ;
+        HSPA_ROW_WAIT: begin
           column <= 9'd0;
           map_k <= 8'd0;
           map_bits <= 16'd0;
           map_count <= 9'd0;
+          map_pending <= 1'b0;
+          lane <= 5'd0;
+          lane_base <= 13'd0;
+          lane_row <= 5'd0;
+          lane_column <= 10'd0;
+          if (rows_done && !slot_valid && !slot_writing) begin
+            if (partial) begin
+              state <= HSPA_MAP_READ;
+            end
+            else begin
+              state <= HSPA_LANE;
+            end
+          end
         end
 
         // pruning map of the partial row, U(j) >= K mod C
-        HSPA_MAP: begin
-          if (!partial) begin
-            lane <= 5'd0;
-            lane_base <= 13'd0;
-            lane_row <= 5'd0;
-            lane_column <= 10'd0;
-            state <= HSPA_LANE;
+        HSPA_MAP_READ: begin
+          if (map_pending) begin
+            map_bits[map_column] <= table_now[8:0] >= partial_columns;
           end
-          else if (column < columns) begin
-            merge_addr <= (column <= modulus - 9'd1) ? map_k : column[7:0];
-            merge_field <= FIELD_NONE;
-            resume <= HSPA_MAP_BIT;
-            state <= MERGE_READ;
+          if (column >= columns) begin
+            if (!map_pending) begin
+              column <= {column[8:4] + 5'd1, 4'd0};
+              state <= HSPA_MAP_LAST;
+            end
+            map_pending <= 1'b0;
+          end
+          else if (map_pending || !port_taken) begin
+            map_pending <= 1'b1;
+            map_k <= (map_k_sum >= modulus) ? 8'(map_k_sum - modulus) : map_k_sum[7:0];
+            column <= column + 9'd1;
+            if (column[3:0] == 4'd15) begin
+              state <= HSPA_MAP_LAST;
+            end
           end
           else begin
-            read_word <= 32'd0;
-            state <= HSPA_MAP_BIT;
+            map_pending <= 1'b0;
           end
         end
 
-        HSPA_MAP_BIT: begin
-          map_bits[column[3:0]] <= (column < columns) && (read_word[8:0] >= partial_columns);
-          map_k <= (map_k_sum >= modulus) ? 8'(map_k_sum - modulus) : map_k_sum[7:0];
-          if (column[3:0] == 4'd15) begin
+        HSPA_MAP_LAST: begin
+          if (map_pending) begin
+            map_bits[map_column] <= table_now[8:0] >= partial_columns;
+          end
+          map_pending <= 1'b0;
+          state <= HSPA_MAP_LOW;
+        end
+
+        HSPA_MAP_LOW: begin
+          if (!slot_valid) begin
             state <= HSPA_MAP_HIGH;
-          end
-          else begin
-            state <= HSPA_MAP;
-          end
-          column <= column + 9'd1;
-          if (column[3:0] == 4'd15) begin
-            merge_addr <= 8'(SLOT_MAP) + {3'd0, column[7:4], 1'b0};
-            merge_field <= FIELD_SLOT;
-            merge_value <= map_bits[13:0];
-            resume <= HSPA_MAP_HIGH;
-            state <= MERGE_READ;
           end
         end
 
         HSPA_MAP_HIGH: begin
-          merge_addr <= 8'(SLOT_MAP) + {3'd0, column[7:4] - 4'd1, 1'b1};
-          merge_field <= FIELD_SLOT;
-          merge_value <= {3'd0, map_count, map_bits[15:14]};
-          resume <= HSPA_MAP_NEXT;
-          state <= MERGE_READ;
-        end
-
-        HSPA_MAP_NEXT: begin
-          map_count <= map_count + 9'(map_ones);
-          map_bits <= 16'd0;
-          if (column == 9'd256) begin
-            lane <= 5'd0;
-            lane_base <= 13'd0;
-            lane_row <= 5'd0;
-            lane_column <= 10'd0;
-            state <= HSPA_LANE;
-          end
-          else begin
-            state <= HSPA_MAP;
+          if (!slot_valid) begin
+            map_count <= map_count + 9'(map_ones);
+            map_bits <= 16'd0;
+            if (column == 9'd256) begin
+              state <= HSPA_LANE;
+            end
+            else begin
+              state <= HSPA_MAP_READ;
+            end
           end
         end
 
-        // deinterleave start states, natural index L W at (L W / C, L W mod C)
+        // deinterleave start states at natural index L W
         HSPA_LANE: begin
+          index <= 4'd0;
           if (lane == 5'd16 || lane_base >= size) begin
             lane <= 5'd0;
             lane_base <= 13'd0;
             share <= (size < 13'(width)) ? size[8:0] : width;
-            walk_row <= 5'd0;
+            target <= 13'd0;
+            seek_end <= 1'b0;
+            passed <= 13'd0;
             column <= 9'd0;
-            walk_index <= 13'd0;
-            walk_position <= 13'd0;
             state <= HSPA_WALK;
           end
           else begin
             share <= (remaining < 13'(width)) ? remaining[8:0] : width;
-            index <= 3'd0;
             state <= HSPA_LANE_READ;
           end
         end
 
         HSPA_LANE_READ: begin
-          if (index != 3'd0) begin
-            lane_rows[index - 3'd1] <= (lane_row + 5'(index) - 5'd1 < rows) ? read_word[31:18] : 14'd0;
+          if (index != 4'd0) begin
+            lane_rows[index - 4'd1] <= (lane_row + 5'(index) - 5'd1 < rows) ? table_now[31:18] : 14'd0;
           end
-          if (index == 3'd3) begin
-            index <= 3'd0;
-            state <= HSPA_LANE_WRITE;
-          end
-          else begin
-            merge_addr <= 8'(SLOT_ORIGINAL_ROW) + {3'd0, lane_row} + {5'd0, index};
-            merge_field <= FIELD_NONE;
-            index <= index + 3'd1;
-            resume <= HSPA_LANE_READ;
-            state <= MERGE_READ;
+          if (index != 4'd0 || !port_taken) begin
+            index <= index + 4'd1;
+            if (index == 4'd3) begin
+              index <= 4'd0;
+              state <= HSPA_LANE_WRITE;
+            end
           end
         end
 
         HSPA_LANE_WRITE: begin
-          merge_addr <= 8'(SLOT_LANE) + {lane[3:0], 3'd2} + {5'd0, index};
-          merge_field <= FIELD_SLOT;
-          case (index)
-            3'd0: merge_value <= {1'b0, lane_column[7:0], lane_row};
-            3'd1: merge_value <= lane_rows[0];
-            3'd2: merge_value <= lane_rows[1];
-            3'd3: merge_value <= lane_rows[2];
-            default: merge_value <= {5'd0, share};
-          endcase
-          index <= index + 3'd1;
-          if (index == 3'd4) begin
-            resume <= HSPA_LANE_NEXT;
-          end
-          else begin
-            resume <= HSPA_LANE_WRITE;
-          end
-          state <= MERGE_READ;
-          if (index == 3'd4) begin
-            lane_column <= lane_column + 10'(width);
+          if (!slot_valid) begin
+            index <= index + 4'd1;
+            if (index == 4'd4) begin
+              lane_column <= lane_column + 10'(width);
+              state <= HSPA_LANE_STEP;
+            end
           end
         end
 
-        HSPA_LANE_NEXT: begin
+        HSPA_LANE_STEP: begin
           if (lane_column >= 10'(columns)) begin
             lane_column <= lane_column - 10'(columns);
             lane_row <= lane_row + 5'd1;
           end
           else begin
             lane <= lane + 5'd1;
-            lane_base <= lane_base + 13'(width);
+            lane_base <= lane_next_base;
             state <= HSPA_LANE;
           end
         end
 
-        // interleave start states and walk lengths, column by column over the matrix
+        // interleave start states and walk lengths
+        // A column is passed in one cycle by its count of kept positions. Only a column that
+        // holds the next lane's first or last index is walked row by row.
         HSPA_WALK: begin
-          if (lane == 5'd16 || share == 9'd0) begin
-            state <= BLOCK_DONE;
+          if (!partial) begin
+            map_bits <= 16'd0;
+            state <= HSPA_WALK_COLUMN;
           end
-          else if (walk_row == 5'd0) begin
-            merge_addr <= 8'(SLOT_MAP) + {3'd0, column[7:4], 1'b0} + {7'd0, column[3:0] >= 4'd14};
-            merge_field <= FIELD_NONE;
-            resume <= HSPA_WALK_COLUMN;
-            state <= MERGE_READ;
+          else if (!port_taken) begin
+            state <= HSPA_WALK_LOW;
           end
-          else begin
-            state <= HSPA_WALK_STEP;
-          end
+        end
+
+        HSPA_WALK_LOW: begin
+          map_bits[13:0] <= table_now[31:18];
+          state <= HSPA_WALK_HIGH;
+        end
+
+        HSPA_WALK_HIGH: begin
+          map_bits[15:14] <= table_now[19:18];
+          state <= HSPA_WALK_COLUMN;
         end
 
         HSPA_WALK_COLUMN: begin
-          map_bit <= (column[3:0] >= 4'd14) ? read_word[18 + column[3:0] - 4'd14] : read_word[18 + column[3:0]];
-          state <= HSPA_WALK_STEP;
+          walk_row <= 5'd0;
+          walk_index <= passed;
+          if (target >= column_end) begin
+            passed <= column_end;
+            column <= column + 9'd1;
+            if (column[3:0] == 4'd15) begin
+              state <= HSPA_WALK;
+            end
+          end
+          else begin
+            state <= HSPA_WALK_SCAN;
+          end
         end
 
-        HSPA_WALK_STEP: begin
-          walk_position <= walk_position + 13'd1;
-          if (walk_row == rows - 5'd1) begin
-            walk_row <= 5'd0;
+        HSPA_WALK_SCAN: begin
+          if (walk_row == rows || target >= column_end) begin
+            passed <= column_end;
             column <= column + 9'd1;
+            if (column[3:0] == 4'd15) begin
+              state <= HSPA_WALK;
+            end
+            else begin
+              state <= HSPA_WALK_COLUMN;
+            end
           end
           else begin
             walk_row <= walk_row + 5'd1;
+            if (!pruned) begin
+              walk_index <= walk_index + 13'd1;
+              if (walk_index == target && !seek_end) begin
+                start_slot <= {column[7:0], walk_row};
+                start_position <= walk_position;
+                if (share == 9'd1) begin
+                  state <= HSPA_WALK_START;
+                end
+                else begin
+                  target <= target + 13'(share) - 13'd1;
+                  seek_end <= 1'b1;
+                end
+              end
+              if (walk_index == target && seek_end) begin
+                state <= HSPA_WALK_START;
+              end
+            end
           end
-          state <= HSPA_WALK;
-          if (!pruned) begin
-            walk_index <= walk_index + 13'd1;
-            if (walk_index == lane_base) begin
-              start_position <= walk_position;
-              start_slot <= {column[7:0], walk_row};
-            end
-            if (walk_index == lane_base + 13'(share) - 13'd1) begin
-              merge_addr <= 8'(SLOT_LANE) + {lane[3:0], 3'd0};
-              merge_field <= FIELD_SLOT;
-              merge_value <= {1'b0, (walk_index == lane_base) ? {column[7:0], walk_row} : start_slot};
-              resume <= HSPA_WALK_LENGTH;
-              state <= MERGE_READ;
-            end
+        end
+
+        HSPA_WALK_START: begin
+          if (!slot_valid) begin
+            state <= HSPA_WALK_LENGTH;
           end
         end
 
         HSPA_WALK_LENGTH: begin
-          merge_addr <= 8'(SLOT_LANE) + {lane[3:0], 3'd1};
-          merge_field <= FIELD_SLOT;
-          merge_value <= {1'b0, walk_position - start_position};
-          resume <= HSPA_WALK;
-          state <= MERGE_READ;
-          lane <= lane + 5'd1;
-          lane_base <= lane_base + 13'(width);
-          share <= (size - lane_base - 13'(width) < 13'(width)) ? 9'(size - lane_base - 13'(width)) : width;
-          if (lane_base + 13'(width) >= size) begin
-            share <= 9'd0;
+          if (!slot_valid) begin
+            lane <= lane + 5'd1;
+            lane_base <= lane_next_base;
+            share <= share_next;
+            target <= lane_next_base;
+            seek_end <= 1'b0;
+            if (lane == 5'd15 || share_next == 9'd0) begin
+              state <= HSPA_WALK_DRAIN;
+            end
+            else begin
+              state <= HSPA_WALK_SCAN;
+            end
+          end
+        end
+
+        HSPA_WALK_DRAIN: begin
+          if (!slot_valid && !slot_writing) begin
+            state <= BLOCK_DONE;
           end
         end
 
@@ -966,24 +1077,166 @@ module preproc
           end
         end
 
-        // one field into one word
-        MERGE_READ: begin
-          state <= MERGE_WRITE;
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // row unit, r_i = q_i mod (p-1) with its inverse, rank and partial flag
+  // Euclid's algorithm keeps the coefficient of r_i for every remainder, so the remainder 1
+  // gives the inverse. A remainder of 0 shows that the prime divides p-1, and the next prime
+  // is tried.
+  assign coefficient_next = coefficient_before - product;
+  assign coefficient_wrapped = coefficient_next + {2'b00, modulus};
+
+  always_comb begin
+    row_divide = 1'b0;
+    row_dividend = {4'd0, modulus};
+    row_divisor = {1'b0, row_r};
+    case (row_state)
+      ROW_CANDIDATE: begin
+        row_divide = row != 5'd0 && rom_prime >= modulus;
+        row_dividend = {4'd0, rom_prime};
+        row_divisor = modulus;
+      end
+      ROW_EUCLID: begin
+        row_divide = row_r != 8'd1;
+      end
+      ROW_EUCLID_WAIT: begin
+        row_divide = !divide_busy && remainder > 13'd1;
+        row_dividend = {4'd0, euclid_divisor};
+        row_divisor = remainder[8:0];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    row_push = 1'b0;
+    row_push_addr = 8'(SLOT_ROW) + {3'd0, row};
+    row_push_value = {6'd0, row_r};
+    if (row_state == ROW_WRITE_PRIME) begin
+      row_push = ~slot_valid;
+    end
+    if (row_state == ROW_WRITE_ORIGINAL) begin
+      row_push = ~slot_valid;
+      row_push_addr = 8'(SLOT_ORIGINAL_ROW) + {3'd0, original};
+      row_push_value = {partial_seen, inverse, rank};
+    end
+  end
+
+  // The prime search of the setup and the row unit take turns on the prime table.
+  always_ff @(posedge clk) begin
+    if (state == BLOCK || (row_state == ROW_IDLE && state == HSPA_BASE)) begin
+      prime_index <= 6'd0;
+    end
+    else if (state == HSPA_PRIME && size > rows_times_p_plus_1) begin
+      prime_index <= prime_index + 6'd1;
+    end
+    else if (row_state == ROW_CANDIDATE && row != 5'd0) begin
+      prime_index <= prime_index + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == BLOCK) begin
+      row_state <= ROW_IDLE;
+      rows_done <= 1'b0;
+    end
+    else begin
+      case (row_state)
+        ROW_IDLE: begin
+          row <= 5'd0;
+          rank <= 5'd0;
+          partial_seen <= 1'b0;
+          if (state == HSPA_BASE && !rows_done) begin
+            row_state <= ROW_CANDIDATE;
+          end
         end
 
-        MERGE_WRITE: begin
-          read_word <= table_now;
-          state <= resume;
+        ROW_CANDIDATE: begin
+          if (row == 5'd0) begin
+            row_r <= 8'd1;
+            inverse <= 8'd1;
+            row_state <= ROW_WRITE_PRIME;
+          end
+          else if (rom_prime < modulus) begin
+            row_r <= rom_prime[7:0];
+            row_state <= ROW_EUCLID;
+          end
+          else begin
+            row_state <= ROW_REDUCE_WAIT;
+          end
         end
 
-        DIVIDE: begin
-          if (!divide_start && !divide_busy) begin
-            state <= resume;
+        ROW_REDUCE_WAIT: begin
+          if (!divide_busy) begin
+            row_r <= remainder[7:0];
+            row_state <= ROW_EUCLID;
+          end
+        end
+
+        ROW_EUCLID: begin
+          inverse <= 8'd1;
+          coefficient_before <= 11'd0;
+          coefficient <= 11'd1;
+          euclid_divisor <= {1'b0, row_r};
+          if (row_r == 8'd1) begin
+            row_state <= ROW_WRITE_PRIME;
+          end
+          else begin
+            row_state <= ROW_EUCLID_WAIT;
+          end
+        end
+
+        ROW_EUCLID_WAIT: begin
+          if (!divide_busy) begin
+            if (remainder == 13'd1) begin
+              inverse <= coefficient_next[10] ? coefficient_wrapped[7:0] : coefficient_next[7:0];
+              row_state <= ROW_WRITE_PRIME;
+            end
+            else if (remainder == 13'd0) begin
+              row_state <= ROW_CANDIDATE;
+            end
+            else begin
+              coefficient_before <= coefficient;
+              coefficient <= coefficient_next;
+              euclid_divisor <= remainder[8:0];
+            end
+          end
+        end
+
+        ROW_WRITE_PRIME: begin
+          if (!slot_valid) begin
+            row_state <= ROW_WRITE_ORIGINAL;
+          end
+        end
+
+        ROW_WRITE_ORIGINAL: begin
+          if (!slot_valid) begin
+            if (original < full_rows) begin
+              rank <= rank + 5'd1;
+            end
+            if (partial && original == partial_row) begin
+              partial_seen <= 1'b1;
+              partial_r <= row_r;
+            end
+            row <= row + 5'd1;
+            if (row == rows - 5'd1) begin
+              rows_done <= 1'b1;
+              row_state <= ROW_IDLE;
+            end
+            else begin
+              row_state <= ROW_CANDIDATE;
+            end
           end
         end
 
         default: begin
-          state <= IDLE;
+          row_state <= ROW_IDLE;
         end
       endcase
     end

@@ -93,6 +93,58 @@ module preproc_tb;
   int          errors = 0;
   int          cycles;
 
+  // cycles per phase of the unit, printed with +phases
+  // A phase is named by the first two words of a state name (HSPA_LOG_WRITE counts as
+  // HSPA_LOG). Any other state counts for the phase before it. The row unit runs alongside
+  // the main sequence and is counted apart.
+  int          phase_cycles [0:31];
+  string       phase_names [0:31];
+  int          phases = 0;
+  int          phase = 0;
+  string       state_name;
+  string       phase_name;
+  int          underscores;
+  int          row_unit_cycles = 0;
+
+  always @(posedge clk) begin
+    if (busy) begin
+      state_name = u_preproc.state.name();
+      if (state_name.substr(0, 3) == "LTE_" || state_name.substr(0, 4) == "HSPA_") begin
+        phase_name = state_name;
+        underscores = 0;
+        for (int i = 0; i < state_name.len(); i++) begin
+          if (state_name[i] == "_") begin
+            underscores++;
+            if (underscores == 2) begin
+              phase_name = state_name.substr(0, i - 1);
+              break;
+            end
+          end
+        end
+        phase = phases;
+        for (int i = 0; i < phases; i++) begin
+          if (phase_names[i] == phase_name) begin
+            phase = i;
+          end
+        end
+        if (phase == phases) begin
+          phase_names[phases] = phase_name;
+          phase_cycles[phases] = 0;
+          phases++;
+        end
+      end
+      else if (phases == 0) begin
+        phase_names[0] = "START";
+        phase_cycles[0] = 0;
+        phases = 1;
+      end
+      phase_cycles[phase]++;
+      if (u_preproc.row_state != 0) begin
+        row_unit_cycles++;
+      end
+    end
+  end
+
   initial begin
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "no +case");
@@ -141,6 +193,12 @@ module preproc_tb;
           end
         end
       end
+    end
+    if ($test$plusargs("phases")) begin
+      for (int i = 0; i < phases; i++) begin
+        $display("PHASE %-14s %0d", phase_names[i], phase_cycles[i]);
+      end
+      $display("PHASE %-14s %0d", "row unit", row_unit_cycles);
     end
     $display("FIGURE preproc_cycles %0d", cycles);
     if (errors == 0) begin

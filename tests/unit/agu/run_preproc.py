@@ -26,6 +26,7 @@ def listed_pairs():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build" / "agu"))
+    parser.add_argument("--phases", action="store_true", help="print the preprocessing cycles per phase")
     parser.add_argument("pairs", nargs="*", help="STD:K[,K]")
     args = parser.parse_args()
     build = Path(args.build)
@@ -44,7 +45,8 @@ def main():
         agu_image.write_config(standard, sizes, folder)
         agu_image.write_streams(standard, sizes, folder)
         for bench, figure in (("preproc", "preproc_cycles"), ("reload", "reload_cycles")):
-            result = subprocess.run(["vvp", "-n", str(binaries[bench]), "+case=%s" % folder],
+            plusargs = ["+phases"] if args.phases and bench == "preproc" else []
+            result = subprocess.run(["vvp", "-n", str(binaries[bench]), "+case=%s" % folder] + plusargs,
                                     cwd=ROOT, capture_output=True, text=True)
             lines = result.stdout.splitlines()
             verdict = [l for l in lines if l.startswith(("PASS", "FAIL"))]
@@ -55,6 +57,9 @@ def main():
                                                     "pass" if ok else "FAIL", cycles[0] if cycles else "?"))
             if not ok:
                 print("\n".join(lines[:12]))
+            for line in lines:
+                if line.startswith("PHASE"):
+                    print("   ", line)
     print("preproc and reload benches: %d failures" % failures)
     return 1 if failures else 0
 
