@@ -54,11 +54,34 @@ module write_latency_tb;
       logic [3:0] slot_hit;
       logic [7:0] byte_hit;
 
-      assign valid = dut.g_partition[part].u_partition.g_bank[index].u_bank.u_fifo.write_valid;
-      assign entry = dut.g_partition[part].u_partition.g_bank[index].u_bank.u_fifo.write_entry;
-      assign drain = dut.g_partition[part].u_partition.g_bank[index].u_bank.u_fifo.drain_valid;
-      assign byte_en = dut.g_partition[part].u_partition.g_bank[index].u_bank.u_fifo.drain_byte_en;
-      assign data = dut.g_partition[part].u_partition.g_bank[index].u_bank.u_fifo.drain_data;
+      if (part == 0) begin : g_probe0
+        assign valid = dut.u_partition0.g_bank[index].u_bank.u_fifo.write_valid;
+        assign entry = dut.u_partition0.g_bank[index].u_bank.u_fifo.write_entry;
+        assign drain = dut.u_partition0.g_bank[index].u_bank.u_fifo.drain_valid;
+        assign byte_en = dut.u_partition0.g_bank[index].u_bank.u_fifo.drain_byte_en;
+        assign data = dut.u_partition0.g_bank[index].u_bank.u_fifo.drain_data;
+      end
+      else if (part == 1) begin : g_probe1
+        assign valid = dut.u_partition1.g_bank[index].u_bank.u_fifo.write_valid;
+        assign entry = dut.u_partition1.g_bank[index].u_bank.u_fifo.write_entry;
+        assign drain = dut.u_partition1.g_bank[index].u_bank.u_fifo.drain_valid;
+        assign byte_en = dut.u_partition1.g_bank[index].u_bank.u_fifo.drain_byte_en;
+        assign data = dut.u_partition1.g_bank[index].u_bank.u_fifo.drain_data;
+      end
+      else if (part == 2) begin : g_probe2
+        assign valid = dut.u_partition2.g_bank[index].u_bank.u_fifo.write_valid;
+        assign entry = dut.u_partition2.g_bank[index].u_bank.u_fifo.write_entry;
+        assign drain = dut.u_partition2.g_bank[index].u_bank.u_fifo.drain_valid;
+        assign byte_en = dut.u_partition2.g_bank[index].u_bank.u_fifo.drain_byte_en;
+        assign data = dut.u_partition2.g_bank[index].u_bank.u_fifo.drain_data;
+      end
+      else if (part == 3) begin : g_probe3
+        assign valid = dut.u_partition3.g_bank[index].u_bank.u_fifo.write_valid;
+        assign entry = dut.u_partition3.g_bank[index].u_bank.u_fifo.write_entry;
+        assign drain = dut.u_partition3.g_bank[index].u_bank.u_fifo.drain_valid;
+        assign byte_en = dut.u_partition3.g_bank[index].u_bank.u_fifo.drain_byte_en;
+        assign data = dut.u_partition3.g_bank[index].u_bank.u_fifo.drain_data;
+      end
       for (genvar slot = 0; slot < 4; slot++) begin : g_slot
         assign slot_hit[slot] = valid[slot] & (entry[slot][VALUE_W-1:0] == MARK);
       end
