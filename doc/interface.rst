@@ -40,10 +40,10 @@ Top-level ports
      - Scan shift enable. 0 in functional use.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 63
+     - 67
      - west
-     - Scan chain ends: chains 0 to 55 lie in the partitions (14 each, partition
-       p holds chains 14p to 14p+13), chains 56 to 62 in the top.
+     - Scan chain ends: chains 0 to 59 lie in the partitions (15 each, partition
+       p holds chains 15p to 15p+14), chains 60 to 66 in the top.
    * - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``, ``cfg_in_last``
      - in, out, in, in
      - 1, 1, 32, 1
@@ -416,6 +416,6 @@ output, the grants and the scan ports.
      - MBIST command broadcast and the partition's result chain.
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 14, 14
+     - 1, 1, 15, 15
      - north
      - Scan.
