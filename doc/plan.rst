@@ -321,7 +321,11 @@ Floorplan
 The partitions stand side by side along the south edge of the top, 10 um apart,
 under a 48 um strip along the north edge.
 
-Partition, about 90 x 135 um (3:2, taller than wide):
+Partition, 112.32 x 168.48 um (3:2, taller than wide). The plan's 90 x 135 um
+assumed 24,000 cells; the partition synthesizes to about 46,000 with the write
+buffers at depth 24 and places at 60,400 with scan, repair and taps, which was
+55% of the larger outline after placement (run ``partition_place``). The outline
+is fixed at RTL freeze from the routed cell area at 54%.
 
 - North band, 42 um: the four table SRAMs in a row, each in R0 with its pins
   facing a logic column on its west side that holds that lane's AGU.
@@ -332,7 +336,7 @@ Partition, about 90 x 135 um (3:2, taller than wide):
 - Macros block M1 to M4 only, so the broadcast, request and LLR wires cross the
   macro bands on M5 and M6.
 
-Top, about 408 x 190 um: the west end of the strip holds the packet decoder, the
+Top, about 496 x 224 um with the larger partitions: the west end of the strip holds the packet decoder, the
 status builder, the preprocessing unit with its two SRAMs and the MBIST
 sequencer. The spine sits at the strip's middle, with the broadcast running east
 and west on M4 and M6 to each partition's north edge. Each partition's LLR bits
