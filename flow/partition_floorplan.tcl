@@ -8,6 +8,7 @@ set die_width 112.32
 set die_height 168.48
 set core_margin 1.08
 set lanes 4
+set row_height 0.27
 
 # Keep-out around each macro, free of rows and cells. The west side faces the pins and
 # the logic column, so it stays narrow.
@@ -30,7 +31,10 @@ proc place_level_macros {} {
       set width [to_um [$master_box getWidth]]
       set height [to_um [$master_box getHeight]]
       set x [expr {$core_lx + ($lane + 1) * $slot_width - $width}]
-      set y [expr {$band eq "north" ? $core_uy - $height : $core_ly}]
+      # The north band sits a whole number of rows above the core's bottom edge, so
+      # that the macro does not snap up past the core's top edge.
+      set rows [expr {floor(($core_uy - $height - $core_ly) / $::row_height)}]
+      set y [expr {$band eq "north" ? $core_ly + $rows * $::row_height : $core_ly}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
       incr lane
     }

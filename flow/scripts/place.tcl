@@ -26,6 +26,9 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+
+# Repair buffers need their supplies
+global_connect
 write_db $::env(FLOW_OUT)
 
 estimate_parasitics -placement
