@@ -149,18 +149,28 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition abstract: LEF, and Liberty written in one session a corner
-build/partition/stamps/abstract.md5: FORCE | build/partition/8_final.odb
-	$(call stamp,$@,build/partition/8_final.odb flow/scripts/abstract.tcl $(partition_SDC) $(FLOW_HELPERS))
+# The views come from the finished partition. PARTITION_ABSTRACT_SOURCE=4_place writes
+# them from the placed partition instead, so that the top can be placed before the
+# partition is routed. Such views have an ideal clock and estimated wires.
+PARTITION_ABSTRACT_SOURCE ?= 8_final
+ifeq ($(filter 8_final 4_place,$(PARTITION_ABSTRACT_SOURCE)),)
+$(error PARTITION_ABSTRACT_SOURCE must be 8_final or 4_place, not $(PARTITION_ABSTRACT_SOURCE))
+endif
+abstract_source := build/partition/$(PARTITION_ABSTRACT_SOURCE).odb
+
+build/partition/stamps/abstract.md5: FORCE | $(abstract_source)
+	$(call stamp,$@,$(abstract_source) flow/scripts/abstract.tcl $(partition_SDC) $(FLOW_HELPERS),\
+	  $(PARTITION_ABSTRACT_SOURCE))
 
 build/partition/abstract/interleaver_partition.lef: build/partition/stamps/abstract.md5
 	mkdir -p $(@D)
-	@$(call run_stage,partition,abstract,build/partition/8_final.odb,$@,abstract_lef)
+	@$(call run_stage,partition,abstract,$(abstract_source),$@,abstract_lef)
 
 # The abstract stage takes the corner by its Liberty tag (SS, TT, FF).
 build/partition/abstract/interleaver_partition_%.lib: FLOW_CORNER = $(corner_tag_$*)
 build/partition/abstract/interleaver_partition_%.lib: build/partition/stamps/abstract.md5
 	mkdir -p $(@D)
-	@$(call run_stage,partition,abstract,build/partition/8_final.odb,$@,abstract_$*)
+	@$(call run_stage,partition,abstract,$(abstract_source),$@,abstract_$*)
 
 abstracts: $(top_VIEWS)
 
@@ -170,13 +180,16 @@ ci-flow: build/partition/4_place.odb
 	@$(call run_stage,partition,check_constraints,build/partition/4_place.odb,none)
 	$(PYTHON) flow/check_targets.py --level partition --build build/partition --odb build/partition/4_place.odb
 
-# CI on every landing: sign-off's lock, design and bench checks, the partition
-# through placement, and the early constraint checks of both levels
+# CI on every landing: the model's checks, sign-off's lock, design, bench and
+# mutant checks, the partition through placement with its constraint and target
+# checks, and the early constraint checks of both levels. Each sign-off run gets
+# its own folder, since a run empties the one it writes.
 ci: ci-flow synth-top
-	$(SIGNOFF) run signoff/interleaver_partition.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/interleaver_top.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/interleaver_partition.toml --early build/partition/4_place.odb
-	$(SIGNOFF) run signoff/interleaver_top.toml --early build/top/1_synth.v
+	$(PYTHON) -m model check
+	$(SIGNOFF) run signoff/interleaver_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-partition-function
+	$(SIGNOFF) run signoff/interleaver_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function
+	$(SIGNOFF) run signoff/interleaver_partition.toml --early build/partition/4_place.odb --out build/signoff/ci-partition-early
+	$(SIGNOFF) run signoff/interleaver_top.toml --early build/top/1_synth.v --out build/signoff/ci-top-early
 
 # every level to GDS, then sign-off
 signoff: final-partition abstracts final-top

@@ -52,7 +52,14 @@
     "inc": [],
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=reset",
+      "+test=small",
+      "+test=blocks",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=cfg"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"
