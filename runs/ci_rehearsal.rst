@@ -1,0 +1,37 @@
+CI from a clean checkout
+========================
+
+Run: ``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` in a fresh clone
+of commit ``fe084be``, then the remaining CI steps by hand on ``ca5eb17``.
+
+The partition's constraint check stopped the first run after placement::
+
+    FAIL supply: g_lane\[3\].u_port/place12062/VDD is not connected
+    FAIL macro: g_lane\[0\].u_agu/u_table.u_macro lies outside the core
+    check_constraints: 8 macros, 15180 open supply pins, 5 failure(s)
+
+Placement repair added buffers after the power grid had connected every cell,
+and nothing connected theirs. The four table SRAMs stood 24 nm above the core:
+``place_macro`` snaps to a 48 nm grid, and the north band was placed flush with
+the core's top edge. ``global_connect`` now follows repair, and the north band
+is placed a whole number of rows above the core's bottom edge (``ca5eb17``).
+
+The other steps, run by hand on ``ca5eb17``:
+
+=============================================  ==========  ===========================
+step                                           time        result
+=============================================  ==========  ===========================
+partition synthesis                            about 4 min  53,542 cells
+partition floorplan, grid, placement           about 17 min
+top synthesis                                  about 3 min
+``python3 -m model check``                     15 s        22 passed, 0 failed
+partition lock, design, bench, mutants         4 min       mutants 50% (workload run only)
+top lock, design, bench, mutants               21 min      mutants 63.3%
+top ``--early`` on the synthesized netlist     40 s        PARTIAL: lock, sdc,
+                                                           constrained, exceptions pass
+=============================================  ==========  ===========================
+
+The partition ran only its workload run here, because the list of its bench
+runs was not yet committed; with all eight runs its mutant figure was 70%. The
+top's mutant check is the longest CI step. CI as a whole takes about an hour,
+over the 20 minutes aimed at and within the three hours allowed.
