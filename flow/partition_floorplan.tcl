@@ -74,7 +74,7 @@ proc constrain_level_pins {} {
   }
   set south_shared [concat lane_start lane_dir lane_block [port_names llr_out*]]
   set_io_pin_constraint -region bottom:* -pin_names $south_shared
-  set north_shared [port_names {llr_in* bcast* prm_* mbist_* test_mode scan_* rst_n}]
+  set north_shared [port_names {llr_in* bcast* spine_done banks_idle prm_* mbist_* test_mode scan_* rst_n}]
   set_io_pin_constraint -region top:* -pin_names $north_shared
   set middle [on_track M5 [expr {$::die_width / 2}]]
   place_pin -pin_name clk -layer M5 -location [list $middle $::die_height] -pin_size {0.024 0.288} \
