@@ -12,6 +12,8 @@ the MBIST sequencer. 34 SRAMs in all.
 
 ![Placed partition](runs/partition_place.png)
 
+The placed partition (112 x 168 um): table SRAMs in the north band, bank SRAMs in the south band, congestion estimate in blue. The placed top is in [runs/top_place.png](runs/top_place.png).
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the partition port budgets in
@@ -22,7 +24,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 The design is **not signed off**. The RTL is complete at full size. The table
 below gives each target against the measured figure, with the run that gave it.
 
-TABLE
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| LTE 6,144 half-iteration | 400 cycles | 394 | bench `test=workload`, `9655514` |
+| HSPA+ 5,114 half-iteration | 352 cycles | 339 (write buffers of 24) | bench `test=workload`, `9655514` |
+| read latency | 4 cycles | 3 | bench `test=workload`, `9655514` |
+| write to bank buffer | 6 edges | 5 | `checks/write_latency.py`, `71e9351` |
+| MBIST, 34 macros in parallel | 4,000 cycles | 3,676 | bench `test=mbist`, `9655514` |
+| partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | -13.8 ps | `runs/partition_place.rst`, `aa9839d` |
+| cells per partition (estimate) | about 24,000 | 46,214 synthesized, 60,414 placed | `runs/fifo_depth.rst`, `runs/partition_place.rst` |
+| top placed slack, same settings | within 50 ps of 1.0 ns | -21.8 ps | top placement with the placed partition's abstract, `c1b0c5e` flow uncommitted |
+| cells at the top (estimate) | about 13,000 | 22,889 synthesized, 34,322 placed | top synthesis and placement |
+| scan chains | at most 400, within 10% | 15 x about 386 per partition, 7 x about 371 at the top (planned) | `runs/partition_place.rst` |
+| partition utilization | 54% routed | 55.1% placed (not routed) | `runs/partition_place.rst` |
+| SLVT share | at most 28% | not measured on a routed level | |
+| IR drop | 1% partition, 2% top | not run | |
+| channels between partitions | at most 12 um | 10 um planned, not placed | |
+| sign-off | SIGNOFF PASS | not run in full | |
+
 
 ## Tools
 
