@@ -33,7 +33,7 @@ below gives each target against the measured figure, with the run that gave it.
 | MBIST, 34 macros in parallel | 4,000 cycles | 3,676 | bench `test=mbist`, `9655514` |
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | -13.8 ps | `runs/partition_place.rst`, `aa9839d` |
 | cells per partition (estimate) | about 24,000 | 46,214 synthesized, 60,414 placed | `runs/fifo_depth.rst`, `runs/partition_place.rst` |
-| top placed slack, same settings | within 50 ps of 1.0 ns | -21.8 ps | top placement with the placed partition's abstract, `c1b0c5e` flow uncommitted |
+| top placed slack, same settings | within 50 ps of 1.0 ns | -21.8 ps | top placement with the placed partition's abstract, RTL `9cabab2`, flow scripts uncommitted at the time |
 | cells at the top (estimate) | about 13,000 | 22,889 synthesized, 34,322 placed | top synthesis and placement |
 | scan chains | at most 400, within 10% | 15 x about 386 per partition, 7 x about 371 at the top (planned) | `runs/partition_place.rst` |
 | partition utilization | 54% routed | 55.1% placed (not routed) | `runs/partition_place.rst` |
