@@ -61,7 +61,9 @@
       "+test=blocks",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=sizes +seed=1",
+      "+test=sizes +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,9 @@
       "+test=blocks",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=sizes +seed=1",
+      "+test=sizes +seed=2"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -58,3 +58,93 @@ utilization. The record of each run is in the file named in the first column.
      - 
      - 60,414 cells, 55.1%
      - ``aa9839d``, RTL of ``9655514``
+   * - ``partition_cts`` (first tree)
+     - partition
+     - clock tree
+     - -72.5
+     - -11,040
+     - -13.4
+     - 
+     - 
+     - 54,087 cells, 50.2%
+     - ``aa9839d``, earlier RTL
+   * - ``partition_cts`` (14 chains, stopped)
+     - partition
+     - clock tree, setup repair only
+     - -92.0
+     - -1,263
+     - 
+     - 
+     - 
+     - 
+     - uncommitted, RTL of ``9655514``
+   * - ``partition_cts`` (gates moved)
+     - partition
+     - clock tree
+     - -108.6
+     - -1,871
+     - -27.8
+     - 
+     - 
+     - 65,320 cells, 58.6%
+     - uncommitted, RTL of ``9cabab2``
+   * - ``partition_cts`` (mean limited)
+     - partition
+     - clock tree
+     - -73.8
+     - -1,951
+     - -23.0
+     - 
+     - 
+     - 65,303 cells, 58.7%
+     - uncommitted, RTL of ``9cabab2``, floorplan of ``ca5eb17``
+   * - ``partition_grt``
+     - partition
+     - global route, stopped (GRT-0116)
+     - 
+     - 
+     - 
+     - 16
+     - 
+     - 
+     - uncommitted, RTL of ``9cabab2``
+   * - ``top_place`` (first)
+     - top
+     - placement, stopped (RSZ-0025)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted, RTL of ``9cabab2``
+   * - ``top_place``
+     - top
+     - placement, early partition views
+     - -21.8
+     - -31
+     - +3.6
+     - 0 at global route without tree
+     - 
+     - 34,322 cells, 73.0% (10.5% of free area)
+     - uncommitted, RTL of ``9cabab2``
+   * - ``partition_grt`` (second)
+     - partition
+     - global route, before repair
+     - -67.6
+     - -14,413
+     - -30.0
+     - 1
+     - 
+     - 
+     - uncommitted, RTL of ``9cabab2``, floorplan of ``ca5eb17``
+   * - ``partition_place`` (pins of ``ce9f8d0``)
+     - partition
+     - placement
+     - -8.8
+     - -71
+     - +2.8
+     - 
+     - 
+     - 60,119 cells, 54.9%
+     - uncommitted flow, RTL of ``9cabab2``

@@ -16,10 +16,20 @@ module interleaver_tb;
   localparam int DONE_AFTER_WRITE = 5;
   localparam int LLR_LATENCY = 1;
   localparam int MACROS = 34;
-  localparam int SCAN_CHAINS = 54;
+  localparam int SCAN_CHAINS = ilv_pkg::SCAN_CHAINS_TOTAL;
   localparam int BANK_CAPACITY = 384;
   localparam int HALF_TIMEOUT = 20000;
   localparam int PACKET_TIMEOUT = 60000;
+
+  // Targets of the interface. A start in the predicted direction finds the first addresses
+  // queued, so every lane with a share sees ready within about six cycles. CONFIG DONE
+  // follows the preprocessing (about 6,200 cycles for LTE 6,144, 2,100 for HSPA+ 5,114)
+  // and the 260-cycle reload, and we allow 5% over their sum.
+  localparam int LTE_HALF_LIMIT = 400;
+  localparam int HSPA_HALF_LIMIT = 352;
+  localparam int FIRST_READY_CYCLES = 6;
+  localparam int LTE_CONFIG_LIMIT = 6780;
+  localparam int HSPA_CONFIG_LIMIT = 2480;
 
   // packet codes
   localparam logic [7:0] OP_CONFIG = 8'h10;
@@ -36,6 +46,7 @@ module interleaver_tb;
   localparam int PAUSE_ALL_EARLY = 2;
   localparam int PAUSE_ALL_START = 3;
   localparam int PAUSE_STARVE = 4;
+  localparam int PAUSE_SKIP = 5;
   localparam int STARVE_CYCLES = 150;
 
   // ports
@@ -120,6 +131,11 @@ module interleaver_tb;
   int rst_fall;
   int rst_rise;
 
+  // address generators: loaded block and predicted direction, -1 when unknown
+  int agu_block;
+  int agu_dir;
+  bit config_pending;
+
   // lane start request from the sequence
   bit start_req;
   int start_block;
@@ -128,6 +144,7 @@ module interleaver_tb;
   bit start_ignored;
   bit start_reads;
   bit start_deferred;
+  int start_skips [16];
 
   // current half-iteration
   bit half_run;
@@ -148,6 +165,12 @@ module interleaver_tb;
   bit half_complete;
   int half_share [16];
   int half_count [16];
+  bit half_predicted;
+  bit ready_seen [16];
+  int ready_by [16];
+  int skip_left [16];
+  int late_ready;
+  int predicted_starts;
   byte expected_now [KMAX];
 
   // previous half-iteration, the source of this one's reads
@@ -194,6 +217,10 @@ module interleaver_tb;
   int tx_gap_pct;
   int rx_word [$];
   bit rx_last [$];
+  int rx_cycle [$];
+  int config_sent;
+  int rx_header_cycle;
+  bit rx_first;
   int out_ready_mode;
   bit prev_out_valid;
   bit prev_out_ready;
@@ -293,6 +320,7 @@ module interleaver_tb;
   task automatic begin_half();
     int x;
     int d;
+    int first_banks [16];
     if (half_complete) begin
       prev_known = 1;
       prev_w = half_w;
@@ -307,17 +335,41 @@ module interleaver_tb;
     half_k = code_k[start_block];
     half_w = code_w[start_block];
     half_seed = int'(rnd());
+    for (int b = 0; b < 16; b++)
+      first_banks[b] = 0;
     for (int i = 0; i < 16; i++) begin
       half_share[i] = lane_share(half_k, half_w, i);
       half_count[i] = 0;
       pause_left[i] = 0;
       miss_until[i] = -100;
+      ready_seen[i] = 0;
+      skip_left[i] = (start_pause == PAUSE_SKIP) ? start_skips[i] : 0;
       for (int t = 0; t < half_share[i]; t++) begin
         x = i * half_w + t;
         d = (half_dir == 1) ? code_pi[start_block][x] : code_pi_inv[start_block][x];
         expected_now[d] = value_of(half_seed, x);
+        if (t == 0)
+          first_banks[d / half_w]++;
       end
     end
+
+    // The spine grants a bank at most four first requests per cycle.
+    for (int i = 0; i < 16; i++) begin
+      ready_by[i] = cycle + FIRST_READY_CYCLES;
+      if (half_share[i] > 0) begin
+        x = i * half_w;
+        d = (half_dir == 1) ? code_pi[start_block][x] : code_pi_inv[start_block][x];
+        ready_by[i] += (first_banks[d / half_w] - 1) / 4;
+      end
+    end
+
+    // The AGUs run ahead in the opposite direction after every half-iteration.
+    half_predicted = !start_deferred && !config_pending && start_block == agu_block && start_dir == agu_dir;
+    if (half_predicted)
+      predicted_starts++;
+    config_pending = 0;
+    agu_block = start_block;
+    agu_dir = 1 - start_dir;
     if (verbose)
       $display("NOTE cycle %0d: lane_start block %0d dir %0d K=%0d W=%0d", cycle, half_block, half_dir, half_k, half_w);
     half_run = 1;
@@ -350,8 +402,12 @@ module interleaver_tb;
     tx_first = 1;
     rx_word.delete();
     rx_last.delete();
+    rx_cycle.delete();
+    rx_first = 1;
     mbist_wait = 0;
     done_expect = 0;
+    agu_block = -1;
+    config_pending = 0;
   endtask
 
   function automatic bit lane_paused(input int i);
@@ -375,6 +431,14 @@ module interleaver_tb;
         return since >= 12 && since < 60;
       PAUSE_ALL_START:
         return since < 40;
+      PAUSE_SKIP: begin
+        if (skip_left[i] > 0) begin
+          if (lane_wr_ready[i])
+            skip_left[i]--;
+          return 1;
+        end
+        return 0;
+      end
       default:
         return 0;
     endcase
@@ -562,6 +626,15 @@ module interleaver_tb;
         continue;
       handshake = lane_wr_valid[i] && lane_wr_ready[i];
       allowed = half_run && cycle > half_start && half_count[i] < half_share[i] && !probe_wr;
+      if (half_run && half_predicted && half_share[i] > 0 && !ready_seen[i]) begin
+        if (lane_wr_ready[i]) begin
+          ready_seen[i] = 1;
+        end else if (cycle == ready_by[i]) begin
+          late_ready++;
+          if (late_ready <= 10)
+            fail($sformatf("lane %0d: no lane_wr_ready within %0d cycles of a lane_start in the predicted direction", i, ready_by[i] - half_start));
+        end
+      end
       if (lane_wr_ready[i] && !allowed) begin
         if (half_run && half_count[i] >= half_share[i]) begin
           beyond_share++;
@@ -641,7 +714,12 @@ module interleaver_tb;
         if (tx_last[0] && tx_mbist[0]) begin
           mbist_last_cycle = cycle;
           mbist_wait = 1;
+          agu_block = -1;
         end
+        if (tx_first && tx_word[0][31:24] == OP_CONFIG)
+          config_pending = 1;
+        if (tx_last[0] && tx_opcode == OP_CONFIG)
+          config_sent = cycle;
         tx_first = tx_last[0];
         void'(tx_word.pop_front());
         void'(tx_last.pop_front());
@@ -662,6 +740,15 @@ module interleaver_tb;
           $display("NOTE cycle %0d: cfg_out word %08h%s", cycle, cfg_out_data, cfg_out_last ? " last" : "");
         rx_word.push_back(cfg_out_data);
         rx_last.push_back(cfg_out_last);
+        rx_cycle.push_back(cycle);
+        if (rx_first && cfg_out_data[31:24] == ST_CONFIG_DONE && config_pending) begin
+          agu_block = 0;
+          agu_dir = 0;
+          config_pending = 0;
+        end
+        if (rx_first && cfg_out_data[31:24] == ST_ERROR)
+          config_pending = 0;
+        rx_first = cfg_out_last;
       end
     end else if (prev_out_valid && !prev_out_ready && !reset_settling() && !reset_quiet()) begin
       fail("cfg_out_valid dropped before cfg_out_ready");
@@ -734,9 +821,11 @@ module interleaver_tb;
     end
     header = rx_word.pop_front();
     void'(rx_last.pop_front());
+    rx_header_cycle = rx_cycle.pop_front();
     for (int n = 0; n < last_at; n++) begin
       payload.push_back(rx_word.pop_front());
       void'(rx_last.pop_front());
+      void'(rx_cycle.pop_front());
     end
     if (header[23:16] != payload.size())
       fail($sformatf("status header %08h announces %0d words, cfg_out_last after %0d", header, header[23:16], payload.size()));
@@ -789,14 +878,14 @@ module interleaver_tb;
     end
   endtask
 
-  task automatic configure(input int standard, input int k0, input int k1 = 0);
+  task automatic configure(input int standard, input int k0, input int k1 = 0, input int limit = 0);
     logic [31:0] header;
     send_config(standard, k0, k1);
     expect_packet(ST_CONFIG_DONE, header);
     if (!header[0])
       fail($sformatf("CONFIG_DONE %08h without the configured flag", header));
-    prev_known = 0;
-    half_complete = 0;
+    if (limit > 0 && rx_header_cycle - config_sent > limit)
+      fail($sformatf("CONFIG_DONE %0d cycles after the CONFIG packet, limit %0d", rx_header_cycle - config_sent, limit));
   endtask
 
   // one half-iteration: lane_start, all shares written, lane_done
@@ -868,14 +957,21 @@ module interleaver_tb;
   // tests
   task automatic test_workload();
     int worst;
-    configure(STD_LTE, 6144);
+    configure(STD_LTE, 6144, 0, LTE_CONFIG_LIMIT);
     check_block(0, PAUSE_NONE, worst);
     lte_half_max = worst;
-    configure(STD_HSPA, 5114);
+    configure(STD_HSPA, 5114, 0, HSPA_CONFIG_LIMIT);
     check_block(0, PAUSE_NONE, worst);
     hspa_half_max = worst;
+    half_iteration(0, 1, PAUSE_NONE, 1);
+    if (half_measured && half_cycles > hspa_half_max)
+      hspa_half_max = half_cycles;
     $display("FIGURE lte_half_cycles %0d", lte_half_max);
     $display("FIGURE hspa_half_cycles %0d", hspa_half_max);
+    if (lte_half_max > LTE_HALF_LIMIT)
+      fail($sformatf("LTE 6144 half-iteration of %0d cycles, limit %0d", lte_half_max, LTE_HALF_LIMIT));
+    if (hspa_half_max > HSPA_HALF_LIMIT)
+      fail($sformatf("HSPA+ 5114 half-iteration of %0d cycles, limit %0d", hspa_half_max, HSPA_HALF_LIMIT));
     if (read_latency_max == 0)
       fail("no read came back, so the read latency is not measured");
     else
@@ -899,7 +995,11 @@ module interleaver_tb;
         fail($sformatf("MBIST result word %0d is %08h", m, payload[m]));
       if (payload[m][8])
         fail($sformatf("MBIST: macro %0d fails at address %0d", m, payload[m][7:0]));
+      else if (payload[m][7:0] != 0)
+        fail($sformatf("MBIST: macro %0d passes with address %0d", m, payload[m][7:0]));
     end
+    prev_known = 0;
+    half_complete = 0;
   endtask
 
   task automatic run_mbist(input bit record);
@@ -1122,6 +1222,40 @@ module interleaver_tb;
       fail("no write was refused at full rate, so no bank was starved");
   endtask
 
+  // HSPA+ sizes whose natural-order traffic keeps some write buffers deep, with up to four
+  // writes arriving at once (found with the model's cycle estimate). In the sizes with a skip
+  // pattern, lane i lets its first skips[i] grants pass unused, so that it starts five cycles
+  // later for each, which crowds the buffers in another way. Every half-iteration is read back
+  // by the next, across the CONFIG packets too. The run ends with a repeated direction, which
+  // restarts the address generators while their pipelines hold the predicted one.
+  task automatic test_sizes();
+    int sizes [$];
+    string skips [$];
+    case (seed)
+      1: begin
+        sizes = '{3240, 4080, 4717, 2542, 4608, 3754, 4277, 4681};
+        skips = '{"", "", "", "", "", "", "", "4511525435115155"};
+      end
+      default: begin
+        sizes = '{4528, 3361, 4464, 5098, 4216, 3822, 4760, 4720};
+        skips = '{"", "", "", "", "", "", "", "5124373511347670"};
+      end
+    endcase
+    foreach (sizes[n]) begin
+      configure(STD_HSPA, sizes[n]);
+      if (skips[n].len() == 16) begin
+        for (int i = 0; i < 16; i++)
+          start_skips[i] = skips[n].getc(i) - 48;
+        half_iteration(0, 0, PAUSE_SKIP, 1);
+      end else begin
+        half_iteration(0, 0, PAUSE_NONE, 1);
+      end
+      half_iteration(0, 1, PAUSE_NONE, 1);
+    end
+    half_iteration(0, 1, PAUSE_NONE, 1);
+    half_iteration(0, 0, PAUSE_NONE, 1);
+  endtask
+
   task automatic expect_error(input int code);
     logic [31:0] header;
     expect_packet(ST_ERROR, header);
@@ -1336,6 +1470,15 @@ module interleaver_tb;
     probe_wr = 0;
     probe_rd = 0;
     done_expect = 0;
+    agu_block = -1;
+    agu_dir = 0;
+    config_pending = 0;
+    config_sent = 0;
+    rx_header_cycle = 0;
+    rx_first = 1;
+    half_predicted = 0;
+    late_ready = 0;
+    predicted_starts = 0;
     tx_first = 1;
     tx_gap_pct = 0;
     out_ready_mode = 0;
@@ -1362,6 +1505,10 @@ module interleaver_tb;
       rd_pause_left[i] = 0;
       rd_head[i] = 0;
       rd_count[i] = 0;
+      ready_seen[i] = 0;
+      ready_by[i] = 0;
+      skip_left[i] = 0;
+      start_skips[i] = 0;
     end
     for (int n = 0; n < 4; n++)
       llr_hist[n] = 0;
@@ -1387,11 +1534,12 @@ module interleaver_tb;
       "blocks": test_blocks();
       "stalls": test_stalls();
       "cfg": test_cfg();
+      "sizes": test_sizes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
     finished = 1;
-    $display("NOTE %0d reads checked, %0d ignored lane_start pulses, %0d cycles", reads_checked, ignored_starts, cycle);
+    $display("NOTE %0d reads checked, %0d ignored lane_start pulses, %0d predicted starts, %0d cycles", reads_checked, ignored_starts, predicted_starts, cycle);
     if (beyond_share > 10)
       fail($sformatf("%0d more cycles of lane_wr_ready beyond the share", beyond_share - 10));
     if (early_ready > 10)

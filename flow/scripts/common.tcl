@@ -50,7 +50,7 @@ foreach corner $flow_corners {
     read_liberty -corner $corner $view
   }
   if {$level eq "top"} {
-    read_liberty -corner $corner $partition_build/abstract/interleaver_partition_$tag.lib
+    read_liberty -corner $corner $partition_build/abstract/interleaver_partition_$corner.lib
   }
 }
 

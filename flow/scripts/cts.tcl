@@ -44,7 +44,9 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# Leaf buffers of the register tree: the tree's buffers that drive register clock pins
+# Leaf buffers of the register tree: the tree's buffers that drive register clock pins.
+# A net that feeds clock gates sits a level or two higher in the tree, so a clock gate
+# does not count as a register here.
 set leaves {}
 foreach net [[ord::get_db_block] getNets] {
   if {![string match clknet_* [$net getName]]} {
@@ -55,7 +57,8 @@ foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {![[$iterm getInst] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    } elseif {![[$iterm getInst] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+              && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
   }
@@ -105,6 +108,138 @@ global_connect
 
 # Legal positions for the tree's buffers
 detailed_placement
+
+# The tree builder clocks each clock gate ahead of its registers by the depth of its own
+# subtree (100 to 150 ps), so a gate enable gets that much less than a cycle. A gate whose
+# enable misses is moved to a later net of the same tree, close to it, as far as the
+# paths that its registers launch allow. The port delays are still taken from the ideal
+# clock here, which only makes the paths to output ports look tighter.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock nets that the tree's buffers drive, with the driver's position and arrival
+proc tree_taps {} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found x y
+        lappend taps [list $net [tree_source $net] $x $y [get_property $pin arrival_max_rise]]
+      }
+    }
+  }
+  return $taps
+}
+
+# Worst setup slack (ps) of the paths that the registers behind a gate launch, and the
+# number of those registers, or an empty list if another gate hangs behind it
+proc gated_launch_slack {gate} {
+  set worst 1e6
+  set registers 0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        return {}
+      } else {
+        incr registers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+            if {[string is double -strict $slack]} {
+              set worst [expr {min($worst, $slack)}]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $worst $registers]
+}
+
+# One pass over the gates that miss, worst first: the tap within reach that delays the
+# gate by what its enable needs, or by as much as its registers' launch paths allow.
+# Moving a gate moves the mean clock arrival that the port budgets count from, and the
+# registers at the ports stay put, so the moves stop once the mean has moved by
+# mean_limit. Times in ps.
+proc retap_clock_gates {enable_margin launch_margin reach mean_limit} {
+  set taps [tree_taps]
+  set failing {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    if {[string is double -strict $enable_slack] && $enable_slack < 0} {
+      lappend failing [list $gate $enable_slack]
+    }
+  }
+  set moved 0
+  foreach entry [lsort -real -index 1 $failing] {
+    lassign $entry gate enable_slack
+    set launch [gated_launch_slack $gate]
+    if {![llength $launch]} {
+      continue
+    }
+    lassign $launch launch_slack registers
+    set clock_iterm [$gate findITerm CLK]
+    set source [tree_source [$clock_iterm getNet]]
+    set arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set needed [expr {$enable_margin - $enable_slack}]
+    set allowed [expr {$launch_slack - $launch_margin}]
+    lassign [$clock_iterm getAvgXY] found gate_x gate_y
+    set best ""
+    set best_gain 0.0
+    set best_shift 0.0
+    foreach tap $taps {
+      lassign $tap net tap_source x y tap_arrival
+      set shift [expr {$tap_arrival - $arrival}]
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$tap_source ne $source || $distance > $reach || $shift <= 0 || $shift > $allowed} {
+        continue
+      }
+      # Of the taps that give the same gain, the nearest in time, since every ps of
+      # shift beyond the need is skew that hold repair pays for
+      set gain [expr {min($shift, $needed)}]
+      if {$gain > $best_gain + 1.0 || ($best ne "" && $gain > $best_gain - 1.0 && $shift < $best_shift)} {
+        set best $net
+        set best_gain $gain
+        set best_shift $shift
+      }
+    }
+    set drift [expr {$best_shift * $registers / $::register_count}]
+    if {$best ne "" && $best_gain > 5 && $::mean_drift + $drift <= $mean_limit} {
+      $clock_iterm disconnect
+      $clock_iterm connect $best
+      set ::mean_drift [expr {$::mean_drift + $drift}]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  return $moved
+}
+
+set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set register_count [llength [all_registers -edge_triggered]]
+set mean_drift 0.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set moved [retap_clock_gates 20 30 $reach 20]
+  puts [format "clock gate pass %d: %d gates moved to later taps, mean arrival %.1f ps later" \
+    $pass $moved $mean_drift]
+}
 
 # From here the clock is propagated, and the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -3,19 +3,27 @@ set flow_after_cts 1
 source flow/scripts/common.tcl
 
 # Capacity held back per layer for the detailed router. M2 carries the cells' pin access
-# beside the rails. M5 keeps more, since it is the only vertical layer across the SRAM
-# bands, and the north-edge pins over the table SRAMs climb to it in the core margin.
+# beside the rails. M5 keeps the least, since it is the only vertical layer across the
+# SRAM bands, and the north-edge pins over the table SRAMs drop to it in the core margin:
+# at 0.15 the broadcast pins over one table SRAM overflowed 16 tracks there.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.25
 if {$level eq "top"} {
   set_global_routing_layer_adjustment M7 0.25
 }
 
+foreach report {grt_congestion grt_congestion_design grt_congestion_repair} {
+  file delete $reports/$report.rpt
+}
+
+# Overflow is allowed here so that timing can be judged on the routes, and the
+# detailed route refuses to start on it
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose \
+  -allow_congestion
 estimate_parasitics -global_routing
 report_stage_timing grt_before_repair
 
@@ -25,13 +33,13 @@ report_stage_timing grt_before_repair
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 15 -max_utilization 75
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 
 # The kit's technology LEF has no antenna rules, so this finds nothing on ASAP7 today
 if {[check_antennas -report_file $reports/grt_antennas.txt] > 0} {
@@ -48,10 +56,12 @@ report_wire_length -global_route -summary
 
 # Overflowing gcells after the repairs, and the estimate of congestion per tile
 set overflow 0
-if {[file exists $reports/grt_congestion_repair.rpt]} {
-  set channel [open $reports/grt_congestion_repair.rpt]
-  set overflow [regexp -all {violation type} [read $channel]]
-  close $channel
+foreach report {grt_congestion grt_congestion_design grt_congestion_repair} {
+  if {[file exists $reports/$report.rpt]} {
+    set channel [open $reports/$report.rpt]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
 }
 lassign [write_rudy_map $reports/grt_rudy.csv] rudy_worst rudy_over
 set channel [open $reports/grt_area.txt a]

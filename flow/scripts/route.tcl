@@ -5,6 +5,11 @@ source flow/scripts/common.tcl
 if {![grt::have_routes]} {
   error "no global route in $::env(FLOW_IN)"
 }
+set channel [open $reports/grt_area.txt]
+if {![regexp {overflow_gcells (\d+)} [read $channel] -> overflow] || $overflow > 0} {
+  error "global route of $::env(FLOW_IN) overflows, or its report is missing"
+}
+close $channel
 set route_options [list -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
 detailed_route {*}$route_options
 
