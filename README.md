@@ -26,22 +26,24 @@ below gives each target against the measured figure, with the run that gave it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| LTE 6,144 half-iteration | 400 cycles | 394 | bench `test=workload`, `9655514` |
-| HSPA+ 5,114 half-iteration | 352 cycles | 339 (write buffers of 24) | bench `test=workload`, `9655514` |
-| read latency | 4 cycles | 3 | bench `test=workload`, `9655514` |
+| LTE 6,144 half-iteration | 400 cycles | 394 | bench `test=workload`, `8def568` |
+| HSPA+ 5,114 half-iteration | 352 cycles | 339 (write buffers of 24) | bench `test=workload`, `8def568` |
+| read latency | 4 cycles | 3 | bench `test=workload`, `8def568` |
 | write to bank buffer | 6 edges | 5 | `checks/write_latency.py`, `71e9351` |
-| MBIST, 34 macros in parallel | 4,000 cycles | 3,676 | bench `test=mbist`, `9655514` |
-| partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | -13.8 ps | `runs/partition_place.rst`, `aa9839d` |
-| cells per partition (estimate) | about 24,000 | 46,214 synthesized, 60,414 placed | `runs/fifo_depth.rst`, `runs/partition_place.rst` |
-| top placed slack, same settings | within 50 ps of 1.0 ns | -21.8 ps | top placement with the placed partition's abstract, RTL `9cabab2`, flow scripts uncommitted at the time |
-| cells at the top (estimate) | about 13,000 | 22,889 synthesized, 34,322 placed | top synthesis and placement |
-| scan chains | at most 400, within 10% | 15 x about 386 per partition, 7 x about 371 at the top (planned) | `runs/partition_place.rst` |
-| partition utilization | 54% routed | 55.1% placed (not routed) | `runs/partition_place.rst` |
-| SLVT share | at most 28% | not measured on a routed level | |
-| IR drop | 1% partition, 2% top | not run | |
-| channels between partitions | at most 12 um | 10 um planned, not placed | |
-| sign-off | SIGNOFF PASS | not run in full | |
-
+| MBIST, 34 macros in parallel | 4,000 cycles | 3,676 | bench `test=mbist`, `8def568` |
+| bench coverage | 90% lines and branches | 98.6% lines, 97.7% branches (top) | `signoff --only coverage`, `dcffb2e` |
+| mutants caught | 85% of 30, 70% of 20 in control | 70% and passing (partition), 63 to 77% and passing (top) | `runs/ci_rehearsal.rst`; listed in `signoff/pending` |
+| partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | -8.8 ps | `runs/partition_place.rst`, RTL `9cabab2`, floorplan `ce9f8d0` |
+| top placed slack, same settings | within 50 ps of 1.0 ns | -21.8 ps | `runs/top_place.rst`, RTL `9cabab2`, placed partition's views |
+| partition after the clock tree | 0 ps setup and hold | -73.8 ps setup, -23.0 ps hold | `runs/partition_cts.rst` |
+| cells per partition (estimate) | about 24,000 | 46,214 synthesized, 60,119 placed | `runs/fifo_depth.rst`, `runs/partition_place.rst` |
+| cells at the top (estimate) | about 13,000 | 22,889 synthesized, 34,322 placed | `runs/top_place.rst` |
+| scan chains | at most 400, within 10% | 15 x 385 to 386 per partition, 7 x 371 to 372 at the top | `flow/check_targets.py` on the placed levels |
+| partition utilization | 54% routed | 54.9% placed, 58.7% after the tree (not routed) | `runs/partition_cts.rst` |
+| channels between partitions | at most 12 um | 9.936 um | `runs/top_place.rst` |
+| SLVT share | at most 28% | 8.2% partition, 1.1% top (placed) | `checks/vt_share.py` |
+| IR drop, DRC, LVS, routed timing | as locked | not run: neither level is routed yet | |
+| sign-off | SIGNOFF PASS | not signed off | |
 
 ## Tools
 
@@ -65,4 +67,33 @@ with numpy, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-OPEN
+The design is not signed off, and no full `signoff run` has been made: neither
+level is routed yet. What is open, in the order it will be worked:
+
+- **Routing and GDS.** The partition stops at global route with one overflowing
+  M5 track at its north edge, where shared broadcast pins sit over a table SRAM
+  (`runs/partition_grt.rst`). The shared north pins have to move over the logic
+  columns. The top has been placed only, on views of the placed partition.
+- **Timing after the tree.** The partition misses setup by 73.8 ps and hold by
+  23 ps after the clock tree. The remaining misses are clock-gate enables fed
+  straight from input ports (`bcast` valid, `prm_valid`), `rst_n` reaching the
+  lane ready and read valid logic directly, and an 870 ps enable cone in the
+  lane port. These need RTL changes (load the north input registers every
+  cycle, use the registered reset, shorten the enable cone), so the RTL is not
+  frozen yet. At the top, `lane_start` reaches the packet decoder before a
+  register (-21.8 ps at placement).
+- **Outline.** The partition is at 58.7% after the tree, over the 54% target; a
+  core of about 118.8 x 178.2 um is needed. The outline is fixed at RTL freeze.
+- **Mutants.** Both levels miss the 85% bar over all modules (listed in
+  `signoff/pending`). The survivors are in the write buffer's slot allocation,
+  the spine's priority order and rank counts, and the collars' test paths.
+- **Cell counts.** Both levels are far over the estimates (partition 46,000
+  synthesized against 24,000, top 22,900 against 13,000). The four AGUs alone
+  take about 21,500 cells per partition, so no write-buffer depth brings the
+  partition near its estimate; the depth of 24 is set by the HSPA+ figure
+  (`runs/fifo_depth.rst`).
+- **CI time.** CI takes about an hour, over the 20 minutes aimed at: the top's
+  mutant check and the partition's placement take most of it.
+- **Not yet run:** gate-level simulation, equivalence, the power grid and IR
+  drop, DRC and LVS, flat timing with extracted parasitics, and the scan shift
+  simulation on the stitched top.
