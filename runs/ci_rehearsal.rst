@@ -35,3 +35,27 @@ The partition ran only its workload run here, because the list of its bench
 runs was not yet committed; with all eight runs its mutant figure was 70%. The
 top's mutant check is the longest CI step. CI as a whole takes about an hour,
 over the 20 minutes aimed at and within the three hours allowed.
+
+Second run
+----------
+
+Run: ``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` in a fresh clone of
+commit ``8def568``. It passed (exit 0) in 42 minutes.
+
+=============================================  ======================================
+step                                           result
+=============================================  ======================================
+partition synthesis, floorplan, grid, placement  check_constraints clean
+``flow/check_targets.py`` on the placed partition  pin sides, layers, 15 chains of 385 to
+                                               386: 0 targets missed
+``python3 -m model check``                     22 passed, 0 failed
+partition lock, design, bench, coverage,       bench 13 of 13, coverage passes, mutants
+mutants                                        83.3% over all modules (open, listed)
+top lock, design, bench, coverage, mutants     bench 13 of 13, coverage passes, mutants
+                                               76.7% over all modules (open, listed),
+                                               803 s
+partition ``--early`` on its placement         PARTIAL: lock, placement, sdc,
+                                               constrained, exceptions pass
+top ``--early`` on its synthesized netlist     PARTIAL: lock, sdc, constrained,
+                                               exceptions pass
+=============================================  ======================================
