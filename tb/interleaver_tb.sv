@@ -21,10 +21,11 @@ module interleaver_tb;
   localparam int HALF_TIMEOUT = 20000;
   localparam int PACKET_TIMEOUT = 60000;
 
-  // Targets of the interface. A start in the predicted direction finds the first addresses
-  // queued, so every lane with a share sees ready within about six cycles. CONFIG DONE
-  // follows the preprocessing (about 6,200 cycles for LTE 6,144, 2,100 for HSPA+ 5,114)
-  // and the 260-cycle reload, and we allow 5% over their sum.
+  // Targets of the specification. A start in the predicted direction finds the first
+  // addresses queued, so the first grant reaches every lane with a share within six cycles,
+  // one more for each further four lanes whose first write goes to the same bank. CONFIG DONE
+  // follows the preprocessing (about 6,200 cycles for LTE 6,144, 2,100 for HSPA+ 5,114) and
+  // the 260-cycle reload, and we allow 5% over their sum.
   localparam int LTE_HALF_LIMIT = 400;
   localparam int HSPA_HALF_LIMIT = 352;
   localparam int FIRST_READY_CYCLES = 6;
@@ -1233,12 +1234,12 @@ module interleaver_tb;
     string skips [$];
     case (seed)
       1: begin
-        sizes = '{3240, 4080, 4717, 2542, 4608, 3754, 4277, 4681};
-        skips = '{"", "", "", "", "", "", "", "4511525435115155"};
+        sizes = '{3240, 4080, 4717, 2542, 4608, 3754, 4277, 4625, 4689, 4757, 4681};
+        skips = '{"", "", "", "", "", "", "", "", "", "", "4511525435115155"};
       end
       default: begin
-        sizes = '{4528, 3361, 4464, 5098, 4216, 3822, 4760, 4720};
-        skips = '{"", "", "", "", "", "", "", "5124373511347670"};
+        sizes = '{4528, 3361, 4464, 5098, 4216, 3822, 4760, 4280, 4692, 4710, 4720};
+        skips = '{"", "", "", "", "", "", "", "", "", "", "5124373511347670"};
       end
     endcase
     foreach (sizes[n]) begin

@@ -32,7 +32,7 @@ below gives each target against the measured figure, with the run that gave it.
 | write to bank buffer | 6 edges | 5 | `checks/write_latency.py`, `71e9351` |
 | MBIST, 34 macros in parallel | 4,000 cycles | 3,676 | bench `test=mbist`, `8def568` |
 | bench coverage | 90% lines and branches | 98.6% lines, 97.7% branches (top) | `signoff --only coverage`, `dcffb2e` |
-| mutants caught | 85% of 30, 70% of 20 in control | over all modules 83.3% (partition) and 76.7% (top); control logic met at both levels | CI run from a clean checkout of `8def568`; listed in `signoff/pending` |
+| mutants caught | 85% of 30, 70% of 20 in control | over all modules 83.3% (partition) and 80% (top); control logic met at both levels | `signoff --only mutants` on `d15bc02` with the bench of the next commit; listed in `signoff/pending` |
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | -8.8 ps | `runs/partition_place.rst`, RTL `9cabab2`, floorplan `ce9f8d0` |
 | top placed slack, same settings | within 50 ps of 1.0 ns | -21.8 ps | `runs/top_place.rst`, RTL `9cabab2`, placed partition's views |
 | partition after the clock tree | 0 ps setup and hold | -73.8 ps setup, -23.0 ps hold | `runs/partition_cts.rst` |
