@@ -70,6 +70,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth.md5
 	@SYNTH_TOP=$$($(1)_DESIGN) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_OUT=$$@ THREADS=$(THREADS) \
 	  SYNTH_RTL="$$($(1)_RTL_FILES)" SYNTH_KEEP="$$($(1)_SYNTH_KEEP)" \
 	  SYNTH_KEEP_MIN_COST=$$($(1)_SYNTH_KEEP_MIN_COST) SYNTH_BLACKBOXES="$$($(1)_SYNTH_BLACKBOXES)" \
+	  SYNTH_OPTIONS="$$($(1)_SYNTH_OPTIONS)" \
 	  SYNTH_LIBS="$$(SYNTH_LIBS)" SYNTH_DFF_LIB=$$(SYNTH_DFF_LIB) SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
 	  MACRO_NAMES="$$(MACRO_NAMES)" MACRO_LIBS="$$(MACRO_LIBS)" DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
 	  CLOCK_PERIOD_PS=$$(CLOCK_PERIOD_PS) \
@@ -107,7 +108,7 @@ place-$(1): build/$(1)/4_place.odb
 
 # clock tree
 build/$(1)/stamps/cts.md5: FORCE | build/$(1)/4_place.odb
-	$$(call stamp,$$@,build/$(1)/4_place.odb flow/scripts/cts.tcl $$($(1)_SDC) $$(FLOW_HELPERS))
+	$$(call stamp,$$@,build/$(1)/4_place.odb flow/scripts/cts.tcl $$(wildcard flow/$(1)_clock.tcl) $$($(1)_SDC) $$(FLOW_HELPERS))
 
 build/$(1)/5_cts.odb: build/$(1)/stamps/cts.md5
 	@$$(call run_stage,$(1),cts,build/$(1)/4_place.odb,$$@)
@@ -179,6 +180,10 @@ build/partition/abstract/interleaver_partition_%.lib: FLOW_CORNER = $(corner_tag
 build/partition/abstract/interleaver_partition_%.lib: build/partition/stamps/abstract.md5
 	mkdir -p $(@D)
 	@$(call run_stage,partition,abstract,$(abstract_source),$@,abstract_$*)
+
+# the partition's mean register latency, written beside each Liberty view
+build/partition/abstract/interleaver_partition_%.latency: build/partition/abstract/interleaver_partition_%.lib
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
 
 abstracts: $(top_VIEWS)
 

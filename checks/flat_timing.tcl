@@ -49,11 +49,14 @@ foreach line [split $listing "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
   }
+  # get_nets takes no port, whose net carries the port's name
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set pin [get_ports $name]
+    set net [get_nets -quiet $name]
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
     incr unannotated
   }

@@ -4,9 +4,9 @@
 CHECK_LEVELS := partition top
 
 .PHONY: checks checks-selftest check-scan check-reset check-flat check-util check-slvt check-write-latency \
-  $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-util-$(level) check-slvt-$(level))
+  check-power-ir $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-util-$(level) check-slvt-$(level))
 
-checks: check-scan check-reset check-flat check-util check-slvt check-write-latency
+checks: check-scan check-reset check-flat check-util check-slvt check-write-latency check-power-ir
 
 # scan shift through every chain, on the stitched netlist of each level
 check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
@@ -35,6 +35,10 @@ $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)): check-slvt-%:
 check-write-latency:
 	$(PYTHON) checks/write_latency.py
 
+# power and static drop of the top, where sign-off stops on a locked macro power
+check-power-ir:
+	$(PYTHON) checks/top_power_ir.py
+
 # every check on its own bad input, where it must fail
 checks-selftest:
 	$(PYTHON) checks/scan_shift.py --level partition --selftest
@@ -43,3 +47,4 @@ checks-selftest:
 	$(PYTHON) checks/layout_figures.py --level top --selftest
 	$(PYTHON) checks/vt_share.py --selftest
 	$(PYTHON) checks/write_latency.py --selftest
+	$(PYTHON) checks/top_power_ir.py --selftest

@@ -46,7 +46,8 @@ setattr -mod -set gate_cost_equivalent 1 =A:liberty_cell {*}[lmap name $::env(SY
 keep_hierarchy -min_cost $::env(SYNTH_KEEP_MIN_COST)
 
 # coarse
-synth -top $top -flatten -run :fine -noabc
+set synth_options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synth -top $top -flatten -run :fine -noabc {*}$synth_options
 
 # fine
 synth -top $top -flatten -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -96,3 +96,44 @@ proc constrain_level_pins {} {
     -force_to_die_boundary
 }
 set pin_layers {M3 M5}
+
+# A constant output of a kept unit leaves synthesis as a tie cell behind a buffer, and
+# that buffer then drives the strip: the upper parameter-address bits run into all four
+# partitions with 0.77 ns of slew at SS, which repair never sees on a constant net. The
+# buffers go before placement, so that the tie fanout repair gives each load a tie cell.
+proc remove_tie_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "$removed buffers behind tie cells removed"
+}
+
+if {[file extension $::env(FLOW_IN)] eq ".v"} {
+  remove_tie_buffers
+}

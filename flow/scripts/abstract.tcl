@@ -36,4 +36,10 @@ if {$corner_tag eq ""} {
   # The partition's own tree latency stays in the arcs, and the top balances against it
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${design}_$corner_tag -cell_name $design $::env(FLOW_OUT)
+
+  # The arcs give only the least and the most tree latency. The top's tree is balanced to
+  # the mean register latency behind the clock pin, which the port budgets count from.
+  set channel [open [file rootname $::env(FLOW_OUT)].latency w]
+  puts $channel [format "mean_register_latency_ps %.1f" [mean_clock_arrival clk $flow_corners]]
+  close $channel
 }

@@ -21,6 +21,13 @@ foreach {master pins} $sram_clock_pins {
   }
 }
 
+# The partitions' clock pins at the top get their own trunk after the tree
+set partition_pins {}
+if {$level eq "top"} {
+  source flow/top_clock.tcl
+  set partition_pins [detach_partition_clocks]
+}
+
 # Net at the head of a chain of the tree's buffers: the clock the net carries, or the
 # output of the clock gate that it hangs from
 proc tree_source {net} {
@@ -239,6 +246,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set moved [retap_clock_gates 20 30 $reach 20]
   puts [format "clock gate pass %d: %d gates moved to later taps, mean arrival %.1f ps later" \
     $pass $moved $mean_drift]
+}
+
+if {[llength $partition_pins]} {
+  balance_partition_clocks $partition_pins 10
+  detailed_placement
 }
 
 # From here the clock is propagated, and the port budgets count from the tree's mean arrival
