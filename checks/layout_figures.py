@@ -61,6 +61,9 @@ def judge_area(figures, stage, level):
         outline = used / (UTILIZATION_PCT / 100.0)
         width = math.sqrt(outline / ASPECT)
         print(f"outline at {UTILIZATION_PCT:.0f}% and 3:2 from this area: {width:.1f} x {width * ASPECT:.1f} um core")
+    if level != "partition":
+        print(f"info utilization {utilization:.1f}% at {stage}; the {UTILIZATION_PCT:.0f}% target is the partitions' own")
+        return utilization, False
     if stage in ROUTED:
         missed = abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT
         print(f"{'FAIL' if missed else 'ok  '} utilization {utilization:.1f}% of the routed layout, "

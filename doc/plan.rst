@@ -50,9 +50,15 @@ Clock, reset and modes
 There is one clock, ``clk``, and no asynchronous domain. It enters on the
 top's west edge, runs as a trunk along the top strip and drops to each
 partition's clock pin in the middle of its north edge. Each partition builds
-its own tree. The top balances its own registers to the insertion delay that
-the partitions' timing views give, and flat timing with extracted parasitics
-checks the paths between the levels.
+its own tree. The partition's port budgets count from its mean register
+arrival, so the top is balanced to that mean and not to the partition's latest
+register. The abstract stage writes the mean register latency behind the clock
+pin beside each Liberty view (392.9 ps at the slow corner for the routed
+partition). The top builds its own tree without the partitions, which hang
+from a trunk of BUFx12 buffers along the strip. Delay buffers at the root of
+the top's tree and at each partition's tap then bring every partition's mean
+register arrival to within 10 ps of the top's mean at the slow corner. Flat
+timing with extracted parasitics checks the paths between the levels.
 
 ``rst_n`` is synchronous and active low (the kit's scan flops have no
 asynchronous reset). It is registered at the top's west edge and again at each

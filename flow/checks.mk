@@ -44,6 +44,7 @@ checks-selftest:
 	$(PYTHON) checks/scan_shift.py --level partition --selftest
 	$(PYTHON) checks/reset_xcheck.py --selftest
 	$(PYTHON) checks/flat_timing.py --level partition --selftest
+	$(PYTHON) checks/layout_figures.py --level partition --selftest
 	$(PYTHON) checks/layout_figures.py --level top --selftest
 	$(PYTHON) checks/vt_share.py --selftest
 	$(PYTHON) checks/write_latency.py --selftest
