@@ -188,3 +188,23 @@ utilization. The record of each run is in the file named in the first column.
      - clean at both levels (44 of 216 and 255 of 1,272 windows)
      - 
      - ``8a6e04a`` and ``5e40d75``
+   * - ``signoff_second``
+     - partition
+     - complete sign-off run, SIGNOFF OPEN (rtl, ir, slack, clocks, electrical)
+     - -171
+     - -112,100
+     - -8
+     - 
+     - clean (44 of 216 windows)
+     - 51.9%
+     - ``8a6e04a``
+   * - ``top_balanced``
+     - top
+     - GDS on the final partition views, tree balanced to the partitions' mean
+     - -256.4
+     - -44,866
+     - -40.2
+     - 0
+     - 0 router markers
+     - 39,413 cells, 74.3%
+     - ``aebede1``, RTL of ``d777509``
