@@ -518,7 +518,8 @@ test, and is added to the table below with it.
        into the masked even bytes
      - Failing test: a bench run with a write-mask bit stuck enabled in an
        even byte of a bank passed MBIST, because both elements wrote the
-       value that the even bytes already held. The odd bytes were covered. The macro models in ``rtl/models``
-are simulation views of the kit's SRAMs. Their fault options, chosen by
-plusargs and off by default, are bench infrastructure and not part of the
-frozen design.
+       value that the even bytes already held. The odd bytes were covered.
+
+The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
+Their fault options, chosen by plusargs and off by default, are bench
+infrastructure and not part of the frozen design.

@@ -21,9 +21,9 @@ The other steps, run by hand on ``ca5eb17``:
 =============================================  ==========  ===========================
 step                                           time        result
 =============================================  ==========  ===========================
-partition synthesis                            about 4 min  53,542 cells
-partition floorplan, grid, placement           about 17 min
-top synthesis                                  about 3 min
+partition synthesis                            4 min        53,542 cells
+partition floorplan, grid, placement           17 min      
+top synthesis                                  3 min
 ``python3 -m model check``                     15 s        22 passed, 0 failed
 partition lock, design, bench, mutants         4 min       mutants 50% (workload run only)
 top lock, design, bench, mutants               21 min      mutants 63.3%
@@ -45,8 +45,8 @@ commit ``8def568``. It passed (exit 0) in 42 minutes.
 =============================================  ======================================
 step                                           result
 =============================================  ======================================
-partition synthesis, floorplan, grid, placement  check_constraints clean
-``flow/check_targets.py`` on the placed partition  pin sides, layers, 15 chains of 385 to
+partition synthesis to placement               check_constraints clean
+``flow/check_targets.py``, placed partition    pin sides, layers, 15 chains of 385 to
                                                386: 0 targets missed
 ``python3 -m model check``                     22 passed, 0 failed
 partition lock, design, bench, coverage,       bench 13 of 13, coverage passes, mutants

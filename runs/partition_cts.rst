@@ -92,7 +92,7 @@ repair. On the placement of ``ca5eb17`` (15 chains):
 
 ==========================  ==============  ==============
 figure                      unlimited       mean limited
-                            (old floorplan) to 20 ps
+                            (old outline)   to 20 ps
 ==========================  ==============  ==============
 gates moved                 133             61
 before repair, WNS          -184.9 ps       -90.8 ps

@@ -1,5 +1,5 @@
 Partition to GDS: the frozen RTL on the larger outline
-=====================================================
+======================================================
 
 Runs: ``make final-partition THREADS=8`` on the RTL frozen at ``961dd36``, flow
 of ``299d8fc`` (eco script of the commit that adds this record). A trial run

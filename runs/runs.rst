@@ -208,3 +208,13 @@ utilization. The record of each run is in the file named in the first column.
      - 0 router markers
      - 39,413 cells, 74.3%
      - ``aebede1``, RTL of ``d777509``
+   * - ``top_balanced`` (second run from global route)
+     - top
+     - GDS, broadcast repaired to a 30% slew margin at global route
+     - -260.6
+     - -43,730
+     - -40.1
+     - 0
+     - 0 router markers
+     - 39,680 cells, 74.3%
+     - flow of this run's commit, RTL of ``d777509``

@@ -2,7 +2,8 @@ Top on the final partition views, balanced to the partitions' mean latency
 ==========================================================================
 
 Runs: ``make abstracts`` from the routed partition, then ``make final-top``
-at 8 threads, flow of ``aebede1``, RTL of ``d777509``. A trial of the new
+at 8 threads, flow of ``aebede1``, RTL of ``d777509``, and a second run from
+global route with the slew margin described at the end. A trial of the new
 clock stage ran first on the placement of the previous top run (4 threads),
 which gave the same balance figures.
 
@@ -77,3 +78,29 @@ iteration for six minutes and was stopped. The top's tree itself is deep
 (about 530 ps for 2,600 registers, plus 18 root delay buffers), because the
 partitions' trunk takes 495 ps to the farthest pin. A faster trunk would need
 fewer root buffers and lose less to variation on the unshared clock paths.
+
+Second run from global route
+----------------------------
+
+The first sign-off run of this top found 93 pins over the slew limit on the
+write broadcast (``runs/signoff_second.rst``). The global-route report already
+listed 107 of them, up to 359 ps against 320 ps, after the hold repair. A
+trial on that database with ``repair_design -slew_margin 30`` cleared all 107
+in 68 s and left the worst setup slack where it was (-281.4 ps). The top's
+global-route stage now repairs to that margin before the hold repair and again
+after it, since hold buffers on the broadcast's loads bring some nets back
+over the limit (118 found, 110 resized, 2 buffered). The partition keeps the
+plain repair.
+
+==========================  ============  ============
+figure                      first run     second run
+==========================  ============  ============
+global route, worst setup   -282.1 ps     -281.6 ps
+global route, slew pins     107 over      0 over
+routed, worst setup         -256.4 ps     -260.6 ps
+routed, total negative      -44,866 ps    -43,730 ps
+routed, worst hold          -40.2 ps      -40.1 ps
+cells                       39,413        39,680
+==========================  ============  ============
+
+The detailed route took 14 minutes and ended with no router marker.
