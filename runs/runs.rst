@@ -217,4 +217,14 @@ utilization. The record of each run is in the file named in the first column.
      - 0
      - 0 router markers
      - 39,680 cells, 74.3%
-     - flow of this run's commit, RTL of ``d777509``
+     - ``59249a8``, RTL of ``d777509``
+   * - ``signoff_second``
+     - top
+     - complete sign-off run on the second top run, SIGNOFF OPEN (power, ir, slack, clocks, electrical, levels)
+     - -261
+     - -47,650
+     - -17
+     - 
+     - clean (255 of 1,272 windows)
+     - 39,680 cells
+     - ``59249a8``
