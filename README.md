@@ -70,6 +70,8 @@ with numpy, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | `make abstracts` | the partition's LEF and Liberty, one corner a session |
 | `make final-top` | the top to GDS |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks |
+| `make checks` | the project's own checks on the routed levels: scan shift, four-state reset, flat timing, layout figures, SLVT share, write latency, and the top's power and drop |
+| `make checks-selftest` | each of those checks on a bad input, where it must fail |
 
 `build/` is a working folder and is never committed. Runs use 8 threads.
 
