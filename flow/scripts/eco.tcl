@@ -112,16 +112,19 @@ proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
 
+# The stage runs in two sessions, eco_1 from the routed database and eco_2 from the
+# first's, each one round; the step's name keeps their parasitics and reports apart.
+set step $::env(FLOW_STEP)
 set flow_in $::env(FLOW_IN)
 set slew_margin [expr {$level eq "top" ? 30 : 20}]
-set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
+set route_options [list -output_drc $reports/${step}_drc.rpt -output_maze $build/${step}_maze.log -verbose 1]
 set changed_total 0
-extract_and_read $flow_in $build/eco_0.spef
-report_stage_timing route
+extract_and_read $flow_in $build/${step}_in.spef
+report_stage_timing ${step}_in
 
-# One round. A second round in the same session stopped in the resizer (RSZ-0074, a
-# net's global route reaching 2 of its 3 pins) once the bracket opened before the
-# repairs, so a further round needs a session of its own.
+# One round a session. A second round in the same session stopped in the resizer
+# (RSZ-0074, a net's global route reaching 2 of its 3 pins) once the bracket opened
+# before the repairs, so the second round is a session of its own.
 for {set round 1} {$round <= 1} {incr round} {
   lassign [worst_slacks] setup hold
   if {$round > 1 && $setup >= 0 && $hold >= 0} {
@@ -183,25 +186,23 @@ for {set round 1} {$round <= 1} {incr round} {
   }
   incr changed_total $changed
   puts "ECO round $round: $changed nets to reroute"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${step}_congestion.rpt
   detailed_route {*}$route_options
   write_db $::env(FLOW_OUT)
 
-  extract_and_read $::env(FLOW_OUT) $build/eco_$round.spef
-  report_stage_timing eco_$round
+  extract_and_read $::env(FLOW_OUT) $build/$step.spef
+  report_stage_timing $step
 }
-file copy -force $build/eco_[expr {$round - 1}].spef $build/eco.spef
 
 set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set channel [open $reports/eco_drc.rpt]
+if {[file exists $reports/${step}_drc.rpt]} {
+  set channel [open $reports/${step}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
 }
-report_stage_area eco
-set channel [open $reports/eco_area.txt a]
+report_stage_area $step
+set channel [open $reports/${step}_area.txt a]
 puts $channel "eco_rounds [expr {$round - 1}]"
 puts $channel "eco_nets_rerouted $changed_total"
 puts $channel "router_violations $violations"
 close $channel
-report_stage_timing eco
