@@ -163,45 +163,125 @@ proc hang_top_sinks {top_taps} {
   return $nets
 }
 
-# Delay buffers in front of the top taps, all four alike, then in front of each partition,
-# until every partition's mean register arrival lies within tolerance (ps) of the top's
-# mean at the slow corner
+# The top tap that a register's clock pin hangs from, through the tree's buffers and
+# clock gates; "" for a register on no top tap
+proc top_tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::tap_of_net [$net getName]]} {
+      return [dict get $::tap_of_net [$net getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clktop_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Mean register arrival under each top tap at the slow corner (ps): {tap mean count}
+proc top_tap_means {} {
+  set ::tap_of_net [dict create]
+  set sums [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] isBlock]} {
+      continue
+    }
+    set tap [top_tap_of $iterm]
+    if {$tap eq ""} {
+      continue
+    }
+    dict set ::tap_of_net [[$iterm getNet] getName] $tap
+    set arrival [get_property $pin arrival_max_rise]
+    if {[dict exists $sums $tap]} {
+      lassign [dict get $sums $tap] sum count
+      dict set sums $tap [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+    } else {
+      dict set sums $tap [list $arrival 1]
+    }
+  }
+  set means {}
+  dict for {tap pair} $sums {
+    lassign $pair sum count
+    lappend means [list $tap [expr {$sum / $count}] $count]
+  }
+  return $means
+}
+
+# Delay buffers in front of each top tap, then in front of each partition, until every
+# quarter's mean register arrival and every partition's lies within tolerance (ps) of
+# a common mean at the slow corner. The quarters differ in size (1,693 to 83 registers
+# in the fourth pass's trial), so their trees differ in depth: padded alike, the
+# smallest quarter's registers, by partition 3, were about 100 ps ahead of the spine's
+# by partition 0, and the paths between them missed setup by that much.
 proc balance_partition_clocks {pins top_taps tolerance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   set latency [partition_latency slow]
 
-  # the top's taps first, so that the farthest partition need not be early
+  # the common mean: the latest of the partitions and of the quarters
+  set target 0.0
+  foreach iterm $pins {
+    set target [expr {max($target, [clock_pin_arrival [[$iterm getInst] getName]/clk] + $latency)}]
+  }
+  foreach quarter [top_tap_means] {
+    set target [expr {max($target, [lindex $quarter 1])}]
+  }
+
+  set pads [dict create]
   for {set step 0} {$step < 60} {incr step} {
-    set latest 0.0
-    foreach iterm $pins {
-      set latest [expr {max($latest, [clock_pin_arrival [[$iterm getInst] getName]/clk])}]
-    }
-    set mean [mean_clock_arrival clk slow]
-    if {$latest + $latency <= $mean + $tolerance} {
-      break
-    }
-    foreach tap $top_taps {
+    set padded 0
+    foreach quarter [top_tap_means] {
+      lassign $quarter name mean count
+      if {$mean >= $target - $tolerance} {
+        continue
+      }
+      set tap [$block findInst $name]
       lassign [[$tap findITerm A] getAvgXY] found x y
       pad_clock_pins [list [$tap findITerm A]] $x [expr {$y + 3 * $dbu}]
+      dict incr pads $name
+      incr padded
+    }
+    if {!$padded} {
+      break
     }
     estimate_parasitics -placement
   }
-  puts [format "top taps: %d delay buffers each, mean register arrival %.1f ps" $step $mean]
+  foreach quarter [top_tap_means] {
+    lassign $quarter name mean count
+    set count_pads [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
+    puts [format "%s: %d registers, %d delay buffers, mean register arrival %.1f ps against %.1f" \
+      $name $count $count_pads $mean $target]
+  }
+  set mean [mean_clock_arrival clk slow]
 
   foreach iterm $pins {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found x y
     for {set step 0} {$step < 60} {incr step} {
       set arrival [clock_pin_arrival $name/clk]
-      if {$arrival + $latency >= $mean - $tolerance} {
+      if {$arrival + $latency >= $target - $tolerance} {
         break
       }
       pad_clock_pins [list $iterm] $x [expr {$y + 3 * $dbu}]
       estimate_parasitics -placement
     }
     puts [format "%s: %d delay buffers, pin %.1f ps, mean register arrival %.1f ps against %.1f" \
-      $name $step $arrival [expr {$arrival + $latency}] $mean]
+      $name $step $arrival [expr {$arrival + $latency}] $target]
   }
+  puts [format "top: mean register arrival %.1f ps" $mean]
 }
