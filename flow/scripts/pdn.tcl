@@ -6,52 +6,23 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2 under every row; M6 straps at 5.4 um in both levels, and M5 straps
-# at 5.4 um at the top
+# Rails on M1 and M2 under every row, M5 and M6 straps at 5.4 um in both levels
 set rail_pitch 0.54
 set strap_pitch 5.4
 
 if {$level eq "partition"} {
-  # M5 straps on the SRAM columns' period. The rows between two SRAMs of a band end about
-  # 2 um short of each SRAM, and at a 5.4 um pitch the last strap of a gap could miss
-  # the rails' end by up to 4.7 um: the rails' cantilever fed the two level-three clock
-  # buffers at the east end of the gap between the second and third table SRAMs, 1.29%
-  # on VSS in the fourth pass against the partition's 1%. Six straps a column period
-  # (4.752 um), the first 0.5 um inside the rails' west end, leave at most about 1.3 um
-  # of rail beyond the last strap of a gap.
-  set core [[ord::get_db_block] getCoreArea]
-  set core_lx [to_um [$core xMin]]
-  lassign [macros_of fakeram7_256x32] first_sram second_sram
-  set sram_box [$first_sram getBBox]
-  set rails_start ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < [$sram_box yMin] || [$box yMax] > [$sram_box yMax]} continue
-    if {[$box xMin] <= [$sram_box xMax]} continue
-    set x [to_um [$box xMin]]
-    if {$rails_start eq "" || $x < $rails_start} {
-      set rails_start $x
-    }
-  }
-  set column_pitch [expr {[to_um [[$second_sram getBBox] xMin]] - [to_um [$sram_box xMin]]}]
-  set m5_pitch [expr {$column_pitch / 6}]
-  set m5_offset [expr {fmod($rails_start + 0.5 - $core_lx, $m5_pitch)}]
-  puts [format "M5 straps: pitch %.3f um, offset %.3f um, rails of the first gap from %.3f um" \
-    $m5_pitch $m5_offset $rails_start]
-
   # The M6 straps are the partition's supply pins, joined from the top's M7
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
-    -offset $m5_offset
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513 \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # SRAMs: their M4 supply bars meet M5 straps at 1.8 um. A bank SRAM
+  # SRAMs: their M4 supply bars meet M5 straps at a third of the core pitch. A bank SRAM
   # is 8.4 um wide, so the core's 5.4 um pitch crossed it with one or two straps a rail,
   # and its 3 mW then dropped 1.05% through them against the partition's 1%.
   define_pdn_grid -name sram -macro -voltage_domains CORE \
