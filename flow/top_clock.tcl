@@ -223,23 +223,59 @@ proc top_tap_means {} {
 
 # Delay buffers in front of each top tap, then in front of each partition, until every
 # quarter's mean register arrival and every partition's lies within tolerance (ps) of
-# a common mean at the slow corner. The quarters differ in size (1,693 to 83 registers
-# in the fourth pass's trial), so their trees differ in depth: padded alike, the
+# a common mean at the slow corner. The quarters differ in size (1,633 to 83 registers
+# on the fourth pass's views), so their trees differ in depth: padded alike, the
 # smallest quarter's registers, by partition 3, were about 100 ps ahead of the spine's
 # by partition 0, and the paths between them missed setup by that much.
+# The tree's estimate puts clock wire on M5, while the router takes the leaves to M2
+# and M3 and detours round the partitions: balanced on the estimate to 502-522 ps, the
+# quarters read 555 to 620 ps on the global routes, the largest quarter latest. So each
+# quarter and each partition pin is measured once on a trial global route as well, and
+# the balance aims the estimate at where the routes will put it.
 proc balance_partition_clocks {pins top_taps tolerance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
   set latency [partition_latency slow]
 
-  # the common mean: the latest of the partitions and of the quarters
+  # estimate and trial route, each quarter's and each pin's difference between them
+  estimate_parasitics -placement
+  set estimated [dict create]
+  foreach quarter [top_tap_means] {
+    dict set estimated [lindex $quarter 0] [lindex $quarter 1]
+  }
+  foreach iterm $pins {
+    set name [[$iterm getInst] getName]
+    dict set estimated $name [clock_pin_arrival $name/clk]
+  }
+  # the global-route stage's capacity adjustments
+  foreach {layer share} {M2 0.5 M3 0.3 M4 0.3 M5 0.05 M6 0.25 M7 0.25} {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  set shift [dict create]
+  foreach quarter [top_tap_means] {
+    lassign $quarter name mean count
+    dict set shift $name [expr {$mean - [dict get $estimated $name]}]
+  }
+  foreach iterm $pins {
+    set name [[$iterm getInst] getName]
+    dict set shift $name [expr {[clock_pin_arrival $name/clk] - [dict get $estimated $name]}]
+  }
+  dict for {name value} $shift {
+    puts [format "%s: %+.1f ps on the trial global route" $name $value]
+  }
+  estimate_parasitics -placement
+
+  # the common mean: the latest of the partitions and of the quarters, as routed
   set target 0.0
   foreach iterm $pins {
-    set target [expr {max($target, [clock_pin_arrival [[$iterm getInst] getName]/clk] + $latency)}]
+    set name [[$iterm getInst] getName]
+    set target [expr {max($target, [clock_pin_arrival $name/clk] + [dict get $shift $name] + $latency)}]
   }
   foreach quarter [top_tap_means] {
-    set target [expr {max($target, [lindex $quarter 1])}]
+    lassign $quarter name mean count
+    set target [expr {max($target, $mean + [dict get $shift $name])}]
   }
 
   set pads [dict create]
@@ -247,7 +283,7 @@ proc balance_partition_clocks {pins top_taps tolerance} {
     set padded 0
     foreach quarter [top_tap_means] {
       lassign $quarter name mean count
-      if {$mean >= $target - $tolerance} {
+      if {$mean + [dict get $shift $name] >= $target - $tolerance} {
         continue
       }
       set tap [$block findInst $name]
@@ -264,8 +300,8 @@ proc balance_partition_clocks {pins top_taps tolerance} {
   foreach quarter [top_tap_means] {
     lassign $quarter name mean count
     set count_pads [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
-    puts [format "%s: %d registers, %d delay buffers, mean register arrival %.1f ps against %.1f" \
-      $name $count $count_pads $mean $target]
+    puts [format "%s: %d registers, %d delay buffers, mean register arrival %.1f ps (%.1f as routed) against %.1f" \
+      $name $count $count_pads $mean [expr {$mean + [dict get $shift $name]}] $target]
   }
   set mean [mean_clock_arrival clk slow]
 
@@ -273,15 +309,15 @@ proc balance_partition_clocks {pins top_taps tolerance} {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found x y
     for {set step 0} {$step < 60} {incr step} {
-      set arrival [clock_pin_arrival $name/clk]
+      set arrival [expr {[clock_pin_arrival $name/clk] + [dict get $shift $name]}]
       if {$arrival + $latency >= $target - $tolerance} {
         break
       }
       pad_clock_pins [list $iterm] $x [expr {$y + 3 * $dbu}]
       estimate_parasitics -placement
     }
-    puts [format "%s: %d delay buffers, pin %.1f ps, mean register arrival %.1f ps against %.1f" \
+    puts [format "%s: %d delay buffers, pin %.1f ps as routed, mean register arrival %.1f ps against %.1f" \
       $name $step $arrival [expr {$arrival + $latency}] $target]
   }
-  puts [format "top: mean register arrival %.1f ps" $mean]
+  puts [format "top: mean register arrival %.1f ps on the estimate" $mean]
 }
