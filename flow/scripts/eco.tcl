@@ -108,84 +108,6 @@ proc shrink_hold_buffers {setup_margin hold_margin} {
   return $swapped
 }
 
-# Strong clock buffers off the ends of the rails. Between two SRAMs of a band the rows
-# end about 2 um short of each SRAM, and the last M5 strap of a gap can lie up to 4.7 um
-# before the rails' end: two level-three clock buffers of the fourth pass sat on such a
-# cantilever and dropped 1.29% on VSS against the partition's 1% (VDD passed). A
-# buffer of the tree's sizes whose centre lies more than max_overhang (um) beyond the
-# last strap of either supply in its row moves to that strap; the legalization that
-# follows puts it on the nearest free site. Returns the moved instances.
-proc move_off_rail_ends {max_overhang} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set straps {}
-  foreach net {VDD VSS} {
-    set xs {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
-          lappend xs [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
-        }
-      }
-    }
-    dict set straps $net $xs
-  }
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {![string match {BUFx1[26]f_ASAP7_75t_*} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set segment ""
-    foreach row $rows {
-      lassign $row lx ly ux uy
-      if {$cx >= $lx && $cx <= $ux && $cy >= $ly && $cy <= $uy} {
-        set segment $row
-        break
-      }
-    }
-    if {$segment eq ""} {
-      continue
-    }
-    lassign $segment lx ly ux uy
-    set target ""
-    foreach net {VDD VSS} {
-      set inside {}
-      foreach strap [dict get $straps $net] {
-        lassign $strap x y0 y1
-        if {$x >= $lx && $x <= $ux && $y0 <= $cy && $y1 >= $cy} {
-          lappend inside $x
-        }
-      }
-      if {![llength $inside]} {
-        continue
-      }
-      set west [tcl::mathfunc::min {*}$inside]
-      set east [tcl::mathfunc::max {*}$inside]
-      if {$cx > $east + $max_overhang * $dbu} {
-        set target $east
-      } elseif {$cx < $west - $max_overhang * $dbu} {
-        set target $west
-      }
-    }
-    if {$target ne ""} {
-      set width [[$inst getMaster] getWidth]
-      $inst setLocation [expr {$target - $width / 2}] [$box yMin]
-      lappend moved $inst
-      puts [format "moved %s from %.2f to %.2f um, off the rails' end" [$inst getName] \
-        [expr {double($cx) / $dbu}] [expr {double($target) / $dbu}]]
-    }
-  }
-  return $moved
-}
-
 proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
@@ -223,7 +145,6 @@ for {set round 1} {$round <= 1} {incr round} {
   # Every change from here on is journaled for the incremental global route. Nets that
   # slew repair made before the bracket opened got no guides and stayed open (26 nets).
   global_route -start_incremental
-  set off_rail_ends [move_off_rail_ends 2.0]
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
@@ -239,8 +160,7 @@ for {set round 1} {$round <= 1} {incr round} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
-        && [dict get $old_masters $name] eq [[$inst getMaster] getName]
-        && [lsearch -exact $off_rail_ends $inst] < 0} {
+        && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
