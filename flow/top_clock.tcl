@@ -71,6 +71,19 @@ proc pad_clock_pins {iterms x y} {
   }
 }
 
+# Undo the last pad_clock_pins on these pins: the pins go back to the pad's feed
+proc unpad_clock_pins {iterms} {
+  set net [[lindex $iterms 0] getNet]
+  set pad [[$net getFirstOutput] getInst]
+  set feed [[$pad findITerm A] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+}
+
 # Trunk from the clock port to the four partitions' clock pins, as an H-tree in the strip:
 # repeaters from the port to the middle of the four pins, then one branch buffer between
 # each pair of partitions and a tap buffer above each pin. Every pin then sees the same
@@ -278,24 +291,47 @@ proc balance_partition_clocks {pins top_taps tolerance} {
     set target [expr {max($target, $mean + [dict get $shift $name])}]
   }
 
+  # A delay buffer stays only if it brings its quarter or pin nearer the target: one in
+  # front of a partition's clock pin drives the partition's clock input and is a step
+  # of some 75 ps (a partition 11 ps early came out 70 ps late).
   set pads [dict create]
+  set done {}
   for {set step 0} {$step < 60} {incr step} {
-    set padded 0
+    set before [dict create]
+    set padded {}
     foreach quarter [top_tap_means] {
       lassign $quarter name mean count
-      if {$mean + [dict get $shift $name] >= $target - $tolerance} {
+      set error [expr {$mean + [dict get $shift $name] - $target}]
+      if {$error >= -$tolerance || $name in $done} {
         continue
       }
+      dict set before $name $error
       set tap [$block findInst $name]
       lassign [[$tap findITerm A] getAvgXY] found x y
       pad_clock_pins [list [$tap findITerm A]] $x [expr {$y + 3 * $dbu}]
-      dict incr pads $name
-      incr padded
+      lappend padded $name
     }
-    if {!$padded} {
+    if {![llength $padded]} {
       break
     }
     estimate_parasitics -placement
+    set undone 0
+    foreach quarter [top_tap_means] {
+      lassign $quarter name mean count
+      if {$name ni $padded} {
+        continue
+      }
+      if {abs($mean + [dict get $shift $name] - $target) > abs([dict get $before $name])} {
+        unpad_clock_pins [list [[$block findInst $name] findITerm A]]
+        lappend done $name
+        incr undone
+      } else {
+        dict incr pads $name
+      }
+    }
+    if {$undone} {
+      estimate_parasitics -placement
+    }
   }
   foreach quarter [top_tap_means] {
     lassign $quarter name mean count
@@ -315,6 +351,12 @@ proc balance_partition_clocks {pins top_taps tolerance} {
       }
       pad_clock_pins [list $iterm] $x [expr {$y + 3 * $dbu}]
       estimate_parasitics -placement
+      set padded_arrival [expr {[clock_pin_arrival $name/clk] + [dict get $shift $name]}]
+      if {abs($padded_arrival + $latency - $target) > abs($arrival + $latency - $target)} {
+        unpad_clock_pins [list $iterm]
+        estimate_parasitics -placement
+        break
+      }
     }
     puts [format "%s: %d delay buffers, pin %.1f ps as routed, mean register arrival %.1f ps against %.1f" \
       $name $step $arrival [expr {$arrival + $latency}] $target]

@@ -144,6 +144,13 @@ for {set round 1} {$round <= 1} {incr round} {
   # stages.
   # Every change from here on is journaled for the incremental global route. Nets that
   # slew repair made before the bracket opened got no guides and stayed open (26 nets).
+  # The first session's database carries the global-route stage's guides, which cover
+  # every pin. A later session's carries guides that the incremental route left, and
+  # the resizer stopped on them (RSZ-0074, a net's route reaching 2 of its 3 pins), so
+  # a later session routes every net globally again first. Detailed wires stay.
+  if {$step ne "eco_1"} {
+    global_route -allow_congestion
+  }
   global_route -start_incremental
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
