@@ -144,18 +144,16 @@ for {set round 1} {$round <= 1} {incr round} {
   # stages.
   # Every change from here on is journaled for the incremental global route. Nets that
   # slew repair made before the bracket opened got no guides and stayed open (26 nets).
-  # The first session's database carries the global-route stage's guides, which cover
-  # every pin. A later session's carries guides that the incremental route left, and
-  # the resizer stopped on them (RSZ-0074, a net's route reaching 2 of its 3 pins), so
-  # a later session routes every net globally again first. Detailed wires stay.
-  if {$step ne "eco_1"} {
-    global_route -allow_congestion
-  }
   global_route -start_incremental
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 \
+  # In a later session the resizer's buffering stops on a net whose global route reaches
+  # 2 of its 3 pins (RSZ-0074), with the session's own full global route too, so a later
+  # session repairs setup without new buffers: its misses are the hold buffers stepped
+  # down above, and sizing.
+  set buffering [expr {$step eq "eco_1" ? {} : {-skip_buffering}}]
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 {*}$buffering \
     -max_utilization [expr {[max_utilization] + 5}]
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin 10 -max_utilization [expr {[max_utilization] + 5}]
