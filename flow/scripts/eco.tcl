@@ -148,13 +148,15 @@ for {set round 1} {$round <= 1} {incr round} {
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
-  # In a later session the resizer's buffering stops on a net whose global route reaches
-  # 2 of its 3 pins (RSZ-0074), with the session's own full global route too, so a later
-  # session repairs setup without new buffers: its misses are the hold buffers stepped
-  # down above, and sizing.
-  set buffering [expr {$step eq "eco_1" ? {} : {-skip_buffering}}]
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 {*}$buffering \
-    -max_utilization [expr {[max_utilization] + 5}]
+  # In a later session the resizer stopped on a net whose global route reaches 2 of its
+  # 3 pins (RSZ-0074: g_lane[3].u_agu/_00051_ on the fourth pass), with its buffering
+  # off and after a full global route in the session too. A later session's setup
+  # repair is therefore the hold buffers' step-down above; the first session sizes and
+  # buffers.
+  if {$step eq "eco_1"} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 \
+      -max_utilization [expr {[max_utilization] + 5}]
+  }
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin 10 -max_utilization [expr {[max_utilization] + 5}]
   pad_hold_endpoints 10 15 none
