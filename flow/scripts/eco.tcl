@@ -144,13 +144,20 @@ for {set round 1} {$round <= 1} {incr round} {
   # stages.
   # Every change from here on is journaled for the incremental global route. Nets that
   # slew repair made before the bracket opened got no guides and stayed open (26 nets).
+  # The first session's database carries the global-route stage's guides. A later
+  # session's carries what the incremental route left, on which a new hold buffer
+  # found no segment at its pin (GRT-0703), so a later session routes every net
+  # globally again first. Detailed wires stay.
+  if {$step ne "eco_1"} {
+    global_route -allow_congestion
+  }
   global_route -start_incremental
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
   # In a later session the resizer stopped on a net whose global route reaches 2 of its
   # 3 pins (RSZ-0074: g_lane[3].u_agu/_00051_ on the fourth pass), with its buffering
-  # off and after a full global route in the session too. A later session's setup
+  # off and after the session's full global route too. A later session's setup
   # repair is therefore the hold buffers' step-down above; the first session sizes and
   # buffers.
   if {$step eq "eco_1"} {
