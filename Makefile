@@ -48,8 +48,7 @@ stage_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IN=$(2) FLOW_OUT=$(3) \
   FLOW_MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) FLOW_MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   FLOW_SCAN_CHAINS=$($(1)_SCAN_CHAINS) FLOW_SCAN_FIRST=$($(1)_SCAN_FIRST) FLOW_SYNC_FIRST="$($(1)_SYNC_FIRST)" \
   FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
-  FLOW_VIEWS="$($(1)_VIEWS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_CORNER=$(FLOW_CORNER) \
-  FLOW_STEP=$(patsubst build/$(1)/%.odb,%,$(3))
+  FLOW_VIEWS="$($(1)_VIEWS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_CORNER=$(FLOW_CORNER)
 
 # one physical stage
 # $(1) level, $(2) stage, $(3) input, $(4) output, $(5) log name if not the stage's
@@ -131,15 +130,12 @@ build/$(1)/7_route.odb: build/$(1)/stamps/route.md5
 
 route-$(1): build/$(1)/7_route.odb
 
-# repair against the extracted wires, and reroute of what it touched: two sessions of
-# one round each, since a second round in one session stops in the resizer
+# repair against the extracted wires, and reroute of what it touched
 build/$(1)/stamps/eco.md5: FORCE | build/$(1)/7_route.odb
 	$$(call stamp,$$@,build/$(1)/7_route.odb flow/scripts/eco.tcl flow/extract_spef.tcl $$($(1)_SDC) $$(FLOW_HELPERS))
 
 build/$(1)/7_eco.odb: build/$(1)/stamps/eco.md5
-	@$$(call run_stage,$(1),eco,build/$(1)/7_route.odb,build/$(1)/eco_1.odb,eco_1)
-	@$$(call run_stage,$(1),eco,build/$(1)/eco_1.odb,build/$(1)/eco_2.odb,eco_2)
-	@cp build/$(1)/eco_2.odb $$@
+	@$$(call run_stage,$(1),eco,build/$(1)/7_route.odb,$$@)
 
 # fill, final netlist, DEF and GDS
 build/$(1)/stamps/finish.md5: FORCE | build/$(1)/7_eco.odb $$($(1)_LAYOUTS)

@@ -112,19 +112,18 @@ proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
 
-# The stage runs in two sessions, eco_1 from the routed database and eco_2 from the
-# first's, each one round; the step's name keeps their parasitics and reports apart.
-set step $::env(FLOW_STEP)
 set flow_in $::env(FLOW_IN)
 set slew_margin [expr {$level eq "top" ? 30 : 20}]
-set route_options [list -output_drc $reports/${step}_drc.rpt -output_maze $build/${step}_maze.log -verbose 1]
+set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
 set changed_total 0
-extract_and_read $flow_in $build/${step}_in.spef
-report_stage_timing ${step}_in
+extract_and_read $flow_in $build/eco_0.spef
+report_stage_timing route
 
-# One round a session. A second round in the same session stopped in the resizer
-# (RSZ-0074, a net's global route reaching 2 of its 3 pins) once the bracket opened
-# before the repairs, so the second round is a session of its own.
+# One round. A second round in the same session stopped in the resizer (RSZ-0074, a
+# net's global route reaching 2 of its 3 pins) once the bracket opened before the
+# repairs. A second session on the first's database stopped there too (RSZ-0074 in the
+# setup repair, with or without buffering; GRT-0703 at a new hold buffer's pin without
+# it), also after a full global route at its start.
 for {set round 1} {$round <= 1} {incr round} {
   lassign [worst_slacks] setup hold
   if {$round > 1 && $setup >= 0 && $hold >= 0} {
@@ -144,26 +143,12 @@ for {set round 1} {$round <= 1} {incr round} {
   # stages.
   # Every change from here on is journaled for the incremental global route. Nets that
   # slew repair made before the bracket opened got no guides and stayed open (26 nets).
-  # The first session's database carries the global-route stage's guides. A later
-  # session's carries what the incremental route left, on which a new hold buffer
-  # found no segment at its pin (GRT-0703), so a later session routes every net
-  # globally again first. Detailed wires stay.
-  if {$step ne "eco_1"} {
-    global_route -allow_congestion
-  }
   global_route -start_incremental
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
-  # In a later session the resizer stopped on a net whose global route reaches 2 of its
-  # 3 pins (RSZ-0074: g_lane[3].u_agu/_00051_ on the fourth pass), with its buffering
-  # off and after the session's full global route too. A later session's setup
-  # repair is therefore the hold buffers' step-down above; the first session sizes and
-  # buffers.
-  if {$step eq "eco_1"} {
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 \
-      -max_utilization [expr {[max_utilization] + 5}]
-  }
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 \
+    -max_utilization [expr {[max_utilization] + 5}]
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin 10 -max_utilization [expr {[max_utilization] + 5}]
   pad_hold_endpoints 10 15 none
@@ -200,23 +185,25 @@ for {set round 1} {$round <= 1} {incr round} {
   }
   incr changed_total $changed
   puts "ECO round $round: $changed nets to reroute"
-  global_route -end_incremental -congestion_report_file $reports/${step}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route {*}$route_options
   write_db $::env(FLOW_OUT)
 
-  extract_and_read $::env(FLOW_OUT) $build/$step.spef
-  report_stage_timing $step
+  extract_and_read $::env(FLOW_OUT) $build/eco_$round.spef
+  report_stage_timing eco_$round
 }
+file copy -force $build/eco_[expr {$round - 1}].spef $build/eco.spef
 
 set violations 0
-if {[file exists $reports/${step}_drc.rpt]} {
-  set channel [open $reports/${step}_drc.rpt]
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
 }
-report_stage_area $step
-set channel [open $reports/${step}_area.txt a]
+report_stage_area eco
+set channel [open $reports/eco_area.txt a]
 puts $channel "eco_rounds [expr {$round - 1}]"
 puts $channel "eco_nets_rerouted $changed_total"
 puts $channel "router_violations $violations"
 close $channel
+report_stage_timing eco
