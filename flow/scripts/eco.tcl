@@ -150,8 +150,11 @@ for {set round 1} {$round <= 1} {incr round} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 \
     -max_utilization [expr {[max_utilization] + 5}]
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin 10 -max_utilization [expr {[max_utilization] + 5}]
-  pad_hold_endpoints 10 15 none
+  # Hold buffers keep 40 ps of setup: on the fourth pass the hold repair here put an
+  # HB4 on broadcast inputs whose setup it estimated positive, and the routed,
+  # extracted paths then missed by 30 ps (the buffers' new nets have no wires yet).
+  repair_timing -hold -hold_margin 10 -setup_margin 40 -max_utilization [expr {[max_utilization] + 5}]
+  pad_hold_endpoints 10 40 none
 
   # Legalize the new and resized cells only. Every other cell is locked, so that no
   # routed neighbour moves.
