@@ -318,3 +318,33 @@ utilization. The record of each run is in the file named in the first column.
      - 
      - 74.2%
      - scratch, ``e83e20e``
+   * - ``top_quarters`` (routed partition's views, quarters as routed)
+     - top
+     - global route (scratch)
+     - -153.3
+     - -33,954
+     - -36.2
+     - 0
+     - 
+     - 
+     - scratch, ``865bb69`` and ``top_clock.tcl`` of ``d6cf663``
+   * - ``partition_fifth`` (M5 straps at 4.752 um, stopped)
+     - partition
+     - ECO, stopped (DRT-1231)
+     - -78.9
+     - -2,390
+     - -36.1
+     - 0
+     - 
+     - 
+     - ``c0bdebc``
+   * - ``partition_sixth`` (ECO trials on the fourth pass's route)
+     - partition
+     - GDS
+     - see record
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - ``e326b39`` to ``e108ac3``

@@ -147,9 +147,11 @@ for {set round 1} {$round <= 1} {incr round} {
   shrink_hold_buffers 10 5
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
-  # Setup keeps 30 ps: with 10 ps, a broadcast net re-buffered here to the four banks'
-  # match registers came out 14 ps slower routed than estimated (-3.9 ps extracted).
-  repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 20 \
+  # Setup keeps 20 ps: with 10 ps, a broadcast net re-buffered here to the four banks'
+  # match registers came out 14 ps slower routed than estimated (-4.4 ps at sign-off).
+  # With 30 ps the repair sped up table-reload inputs, whose hold then took 37 delay
+  # cells, and four of their nets got no global route (no guides, left open).
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 \
     -max_utilization [expr {[max_utilization] + 5}]
   unset_dont_use $hold_buffers
   # Hold buffers keep 40 ps of setup: on the fourth pass the hold repair here put an
