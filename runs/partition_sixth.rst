@@ -58,3 +58,42 @@ had no wires yet, and the routed, extracted paths missed by 30 ps. Sign-off
 reads 85 ps of hold on them with the HB4 (66 ps of it), at the fast corner's
 own mean-arrival register. The ECO's hold repair and its delay cells now keep
 40 ps of estimated setup.
+
+Results of the ECO margins
+--------------------------
+
+Each run repeats the ECO stage on the same routed database and then the
+finishing stage; figures are the flow's (extracted, SS setup, FF hold) and
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - Flow, ps
+     - Sign-off
+     - Note
+   * - fourth pass (setup margin 10, hold buffers at any setup)
+     - -33.5 / +3.1
+     - -30.1 ps setup on 9 endpoints
+     - HB4 on broadcast inputs
+   * - hold buffers keep 40 ps of setup (commit ``d19f01b``)
+     - -3.9 / +3.3
+     - -4.4 ps setup on 4 endpoints; every other check as before
+     - ``bcast[349]`` to ``g_bank[0].match[15]_reg``, a BUFx2 re-buffered
+       to four banks (108.8 ps slew), match register 49 ps ahead of the mean
+   * - and setup repair to 30 ps (``e108ac3``)
+     - +10.7 / -1.7
+     - parasitics fail: four nets with no wires
+     - the repair sped up table-reload inputs; hold then took 37 delay
+       cells, four of whose nets (``holdpad_7_eco_*`` into
+       ``prm_data_in[26..31]_reg``) got no global route, and so no wires
+   * - and setup repair to 20 ps (``e039081``, kept)
+     - +5.4 / -1.4
+     - setup +5.4 ps, hold +5.1 ps, no open net; IR open
+     - 14 delay cells, 860 nets rerouted, 0 router violations
+
+The kept run is the partition of record (``signoff_sixth``). Its placement,
+tree and route are the fourth pass's: 57,891 placed cells at 53.6%, register
+insertion at SS 230.0 to 382.5 ps (mean 287.9), SLVT 2.8%, 16 chains of 388
+and 389 flops that shift at their lengths (``checks/scan_shift.py``).
