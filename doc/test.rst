@@ -71,8 +71,8 @@ Gate-level runs
 
 ``make check-mbist-gate`` (``checks/gate_mbist.py``) writes the netlists of
 both final databases, places the partition's final netlist under all four
-partition instances of the top, and simulates the whole block in Verilator:
-270,090 cells and the 34 macro models. Each run sends one MBIST packet and
+partition instances of the top, and simulates the whole block in Verilator
+with the 34 macro models. Each run sends one MBIST packet and
 reads the result packet. The script works out the expected macro and first
 failing address of every fault itself, from the macro numbering above and a
 model of the March order, and fails on any other result, a missing word or a
@@ -80,7 +80,7 @@ run past 4,000 cycles. The faults are options of the macro models: a bit that
 reads stuck in a range of words (``+stuckN``), and a write-mask bit stuck
 enabled in one word (``+maskN``, banks only).
 
-.. list-table:: Gate-level MBIST on the final netlists (run ``mbist_gate``)
+.. list-table:: Gate-level MBIST on the final netlists (sixth partition pass and the top routed on it, ``top_quarters``; model built in 380 s)
    :header-rows: 1
    :widths: 18 42 25 15
 
@@ -137,11 +137,10 @@ each chain covers a compact region of one partition or of the top strip. A
 partition's chains use its own scan ports, and the top connects them to its
 ports ``scan_in[15p+i]`` and ``scan_out[15p+i]`` through buffers only.
 
-The gate-level MBIST runs and the chain report below were made on the second
-routed pass, with 15 chains a partition. The partition now has 16 chains of
-388 and 389 flops (ports ``scan_in[16p+i]``, fourth pass, ``flow/check_targets.py``),
-and neither run has been repeated on it, since the top has not been routed on
-the current RTL.
+The gate-level MBIST runs and the chain report below were made on the final
+databases of the sixth partition pass and of the top routed on it (runs
+``signoff_sixth`` and ``top_quarters``, commit ``e108ac3`` of the flow), with
+16 chains a partition.
 
 .. list-table:: Scan chains of the final databases (run ``scan_report``)
    :header-rows: 1
@@ -153,19 +152,19 @@ the current RTL.
      - Flops
      - Top ports
    * - each partition
-     - 15
-     - 396 (chains 0 to 5), 397 (6 to 14)
-     - 5,949
-     - 15p to 15p+14
+     - 16
+     - 388 and 389
+     - 6,222
+     - 16p to 16p+15
    * - top strip
      - 7
-     - 365
-     - 2,555
-     - 60 to 66
+     - 374 (chains 64 to 69), 375 (70)
+     - 2,619
+     - 64 to 70
    * - block
-     - 67
-     - 365 to 397
-     - 26,351
+     - 71
+     - 374 to 389
+     - 27,507
      -
 
 .. list-table:: Scan limits
@@ -174,26 +173,26 @@ the current RTL.
    * - Limit
      - Measured
    * - At most 400 flops a chain
-     - 397
+     - 389
    * - Lengths within 10% of each other
-     - 365 to 397, the longest 8.8% over the shortest
+     - 374 to 389, the longest 4.0% over the shortest
    * - Each chain within one partition or the top
-     - All 67 chains, traced pin to pin through the final databases
+     - All 71 chains, traced pin to pin through the final databases
 
 ``make check-scan-report`` (``checks/scan_report.py``) traces every chain from
 its ``scan_in`` port to its ``scan_out`` port through the final databases,
 checks these limits, and compares the chains with the flow's own chain
 reports, which agree. It also lists the sequential cells that are on no chain:
-the clock gates (254 in each partition and 111 in the top) and the SRAM macros.
+the clock gates (250 in each partition and 97 in the top) and the SRAM macros.
 No other sequential cell is off the chains.
 
 The shift itself is simulated by ``make check-scan`` (``checks/scan_shift.py``)
 in Icarus with the kit's cell models: a random bit stream goes into every chain
 for 493 cycles, and each ``scan_out`` must give it back after exactly the
 chain's length, inverted for an odd length because the scan flops have only a
-QN output. On the final netlists all 15 chains of the partition and all 67
-chains of the top with its partitions shift at their lengths (run
-``scan_report``).
+QN output. On the final netlists all 16 chains of the partition and all 71
+chains of the top with its partitions shift at their lengths (the sixth
+partition pass and the top routed on it, ``top_quarters``).
 
 Test mode
 ~~~~~~~~~

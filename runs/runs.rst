@@ -338,13 +338,33 @@ utilization. The record of each run is in the file named in the first column.
      - 
      - 
      - ``c0bdebc``
-   * - ``partition_sixth`` (ECO trials on the fourth pass's route)
+   * - ``partition_sixth`` (ECO trials on the fourth pass's route; kept: setup margin 20, hold buffers keep 40)
      - partition
      - GDS
-     - see record
-     - 
-     - 
+     - +5.4
+     - 0
+     - -1.4
      - 0
      - 0 router violations
+     - 57,891 cells, 53.6%
+     - ``e326b39`` to ``e039081``
+   * - ``signoff_sixth`` (third run)
+     - partition
+     - sign-off: SIGNOFF OPEN, 28 checks pass, ir open
+     - +5.4
+     - 0
+     - +5.1
      - 
-     - ``e326b39`` to ``e108ac3``
+     - drc pass
+     - 20,332 um2 die
+     - ``e039081``
+   * - ``top_quarters`` (route and ECO on the partition of record)
+     - top
+     - GDS from the route (the ECO left 4 nets without wires)
+     - -146.2
+     - -23,949
+     - -38.5
+     - 0
+     - 0 router violations
+     - 39,044 cells, 74.3%
+     - scratch worktree of ``e108ac3``

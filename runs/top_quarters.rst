@@ -70,3 +70,51 @@ stays only if it brings its quarter or pin nearer the target:
    clktop_u_partition3: 83 registers, 6 delay buffers, mean register arrival 502.0 ps (576.1 as routed) against 577.6
    u_partition3: 0 delay buffers, pin 345.8 ps as routed, mean register arrival 567.4 ps against 577.6
    port registers: 86 of 98 more than 15 ps from the mean of 464.5 ps ... now 84 outside, worst 31.9 ps
+
+The tree stage then ended at +1.6 ps setup and -18.1 ps hold (the packet
+decoder's ``word_data`` inputs at the west end, four delay cells each), port
+registers within 31.9 ps of the mean on the estimate.
+
+Global route (third run)
+------------------------
+
+.. code-block:: text
+
+   before repair  setup -186.0 ps (TNS -18,269)   hold -138.4 ps
+   after repair   setup -153.3 ps (TNS -33,954)   hold  -36.2 ps   0 overflow, 74.2%
+
+Balancing the quarters as routed did not carry the top's setup: the worst
+paths are now long data paths and clock-gate enables rather than skew
+between quarters.
+
+.. code-block:: text
+
+   -153.3  u_preproc/state[4]_reg -> g_table[0].u_table.u_macro   launch 527.9, capture 493.2 ps, 1,092 ps of data
+   -152.4  u_spine/half_running_reg -> u_table_reload/_1725_ (clock gate)  launch 584.4, gate 376.1 ps
+   -150.4  u_preproc/u_add_d1.width[0]_reg -> u_preproc/lte_e1[12]_reg
+   -147.5  rst_n -> u_status_builder/opcode[4]_reg (550 ps budget, an HB4 hold buffer of 132 ps on rst_n)
+
+The global route puts 43% of the top's wire on M2 and M3 (46 and 36 ohm/um)
+and 0.3% on M7 (12.5 ohm/um): partitions routed to M6 leave the top M7 over
+them and the strip below it, and the strip's long nets run on the lower
+layers. The tree's estimate uses M5's 19 ohm/um. What the top needs is
+named in the README's open items.
+
+Route, ECO and finish (third run, four threads)
+-----------------------------------------------
+
+The top was routed on this global route, although its setup is far from met,
+so that the hand-off views and the gate-level checks run on a routed top of
+the current RTL. Detailed route: 0 violations. Extracted:
+
+.. code-block:: text
+
+   route   setup -146.2 ps (TNS -23,949)   hold -38.5 ps
+   ECO     setup -110.7 ps                 hold -43.1 ps   2,988 nets rerouted
+
+The ECO's database has four nets without wires: three of its 19 hold delay
+cells (``holdpad_7_eco_12``, ``_20``, ``_30``) and ``net13515``, the same
+fault as a partition trial's four delay-cell nets (``partition_sixth``). The
+final database of record is therefore finished from the route, not from the
+ECO: 39,044 cells, 74.3% of the strip's 116,164 um2 core, 0 router
+violations. Its sign-off run is ``signoff_sixth_top``.

@@ -28,11 +28,14 @@ register, the per-bank match bits, the registered start enable and the packed
 address queue (`b452387`); the clock-gate enables of the preprocessing unit and
 the spine queues from registers (`24b21fd`); sixteen scan chains a partition
 (`6751173`); the bank's read offset and the decoder's word register loading
-every cycle (`8936a56`, `b02317e`). The partition has been laid out again on
-this RTL (fourth pass). Its sign-off run passes 23 checks and leaves two
-open: setup misses by 30.1 ps on nine broadcast inputs, and static drop is
-1.29% on VSS against 1% (both in `signoff/pending`); it ended SIGNOFF FAIL on
-three pending rows that it showed passing, which are now removed. The top has been laid out on this RTL to global route only, as a trial.
+every cycle (`8936a56`, `b02317e`). The partition of record is the fourth
+pass's placement, tree and route with the ECO stage of `e039081` (sixth pass,
+`runs/partition_sixth.rst`): its sign-off run passes every check but IR, with
+setup +5.4 ps and hold +5.1 ps; static drop is 1.29% on VSS against its 1%
+share (`signoff/pending`), so it ends SIGNOFF OPEN, not PASS. The top has been
+laid out and routed on this RTL and on that partition's views
+(`runs/top_quarters.rst`); its timing is open (see the table and the open
+items).
 The table gives each target against the measured figure, with the run that
 gave it.
 
@@ -46,19 +49,19 @@ gave it.
 | bench coverage | 90% lines and branches | passes at both levels | `signoff --only coverage`, `b02317e` (top), `runs/signoff_fourth.rst` (partition) |
 | mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | `signoff --only mutants`, `b02317e` (top), `runs/signoff_fourth.rst` (partition) |
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | +17.5 ps | `runs/partition_fourth.rst`, `b02317e` |
-| partition routed, extracted, sign-off | 0 ps setup and hold | setup -30.1 ps (9 of 13,426 endpoints), hold passes | `runs/signoff_fourth.rst` (second run), `e6f9d77` |
+| partition routed, extracted, sign-off | 0 ps setup and hold | setup +5.4 ps, hold +5.1 ps (every mode and corner) | `runs/signoff_sixth.rst`, `e039081` |
 | top, global route on the partition's tree-stage views (trial) | 0 ps setup and hold | -147.6 ps setup, -44.9 ps hold | `runs/top_trunk.rst`, `e83e20e` |
 | top routed, extracted (frozen RTL) | 0 ps setup and hold | -260.6 ps setup, -17.4 ps hold (sign-off) | `runs/top_balanced.rst`, `runs/signoff_second.rst` |
 | flat timing across both levels, extracted | 0 ps setup and hold | not run on the fourth pass (no routed top on it); second pass: func -340.6 ps setup at SS and -39.5 ps hold, shift -24.8 ps hold at FF | `checks/flat_timing.py` (`runs/signoff_second.rst`) |
-| cells per partition (estimate) | about 24,000 | 52,801 synthesized, 61,655 routed | `runs/partition_fourth.rst` |
+| cells per partition (estimate) | about 24,000 | 52,801 synthesized, 57,891 placed (sign-off's count, sixth pass) | `runs/partition_fourth.rst`, `runs/signoff_sixth.rst` |
 | cells at the top (estimate) | about 13,000 | 23,285 synthesized | `doc/plan.rst` (Cells by unit) |
 | scan chains | at most 400, within 10% | 16 x 388 to 389 per partition (fourth pass), 7 x 365 at the top (second pass) | `flow/check_targets.py`; `checks/scan_report.py` and `checks/scan_shift.py` on the second pass |
 | partition outline | about 3:2 at 54%, die at most 20,400 um2 | 116.208 x 174.96 um, 20,332 um2, 53.6% routed | `checks/layout_figures.py`, `runs/signoff_fourth.rst` |
 | channels between partitions | at most 12 um | 9.936 um | `runs/top_route.rst` |
-| SLVT share | at most 28% | partition 2.6% (fourth pass); top 1.9% (second pass) | `checks/vt_share.py` |
-| register insertion at SS | measured | partition 229.9 to 382.4 ps, mean 287.9 ps (fourth pass); top 450 to 595 ps on the tap trial | `checks/layout_figures.py`, `runs/top_trunk.rst` |
+| SLVT share | at most 28% | partition 2.8% (sixth pass); top 1.9% (second pass) | `checks/vt_share.py` |
+| register insertion at SS | measured | partition 230.0 to 382.5 ps, mean 287.9 ps (sixth pass) | `checks/layout_figures.py` |
 | port-register skew | 50 ps | partition passes the clocks check (fourth pass); top 62.1 ps at the tree stage (trial) | `runs/signoff_fourth.rst`, `runs/top_trunk.rst` |
-| static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (fourth pass); top 1.09% VDD, 1.11% VSS at 269.5 mW (second pass) | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
+| static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (sixth pass); top 1.09% VDD, 1.11% VSS at 269.5 mW (second pass) | `runs/signoff_sixth.rst`, `runs/signoff_second.rst` |
 | DRC, LVS, routing, grid | as locked | partition passes (fourth pass, second run); top passes (second pass) | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
 | sign-off | SIGNOFF PASS | partition: every miss open in `signoff/pending` (fourth pass, second run, slack and ir); top SIGNOFF OPEN (second pass); every miss is in `signoff/pending` | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
 
@@ -91,28 +94,35 @@ with numpy, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 Every miss of the sign-off runs is listed in `signoff/pending` with its figure.
 What is open, in the order it will be worked:
 
-- **Partition setup.** Nine broadcast inputs miss by up to 30.1 ps at SS
-  through HB4 hold buffers (up to 149 ps) that hold at the fast corner needs.
-  The ECO steps hold buffers down while the endpoint keeps 5 ps of hold, and
-  moves a path's load ahead of a shared buffer. A second ECO round reached
-  -7.4 ps, but it ran before the incremental route was opened first, and left
-  26 nets open; with the bracket opened first a second round in the same
-  session stops in the resizer (RSZ-0074), so it needs a session of its own.
-  The rest needs the match registers' clock at the fast corner nearer the
-  mean, or a positive hold budget on the broadcast inputs, which flat timing
-  would then hold the top to.
-- **Partition IR drop.** 1.29% on VSS at a clock buffer in the middle band
-  against the partition's 1%. The M5 straps were made denser over the SRAMs;
-  the middle band's grid has not been designed from the drop map.
-- **Top layout on the new RTL.** The top's sinks now hang from taps of the
-  H-tree beside the partitions' taps (`runs/top_trunk.rst`). On the partition's
-  tree-stage views the tree stage ends at +3.3 ps setup and -29.7 ps hold, and
-  global route at -147.6 ps and -44.9 ps. What is left: the quarter trees and
-  gate branches spread by about 100 ps after global route, the `prm_valid`
-  registers by partition 3 fed across the strip, port registers up to 62.1 ps
-  from the mean, and hold at the west-edge inputs. The top has not been routed
-  on this RTL, so it has no sign-off run, and flat timing has not run on the
-  fourth pass.
+- **Partition IR drop** (the partition's one open check). 1.29% on VSS
+  against its 1% share (`runs/signoff_sixth.rst`). The rows between two SRAMs
+  of a band end about 2 um short of each SRAM, and at the 5.4 um M5 pitch the
+  last strap of the gap between the second and third table SRAMs lies 4.7 um
+  before the rails' end, where two level-three clock buffers sit. M5 straps on
+  the SRAM columns' period fix the geometry, but the routability-driven
+  placement moved with them and the pass came out 26 ps worse at route and
+  stopped in the ECO's router (`runs/partition_fifth.rst`); moving the buffers
+  in the ECO took a lane port's clock 100 ps later (`runs/partition_sixth.rst`).
+  Next: a strap pair at each gap's rail ends only, with a full pass whose
+  timing is closed again from placement.
+- **Top timing.** The top is routed on the current RTL and on the partition
+  of record (`runs/top_quarters.rst`). The quarters of the top's tree now get
+  their delay buffers by their own mean as measured on a trial global route,
+  which took the tree stage to +1.6 ps, but global route reads -153.3 ps and
+  the routed, extracted top -146.2 ps setup and -38.5 ps hold. The worst
+  paths: the preprocessing unit's state into a table SRAM (1,092 ps of data),
+  the spine's `half_running` into a clock gate of the table reload (the gate
+  clocked 208 ps before the launch), the preprocessing adder's width
+  register into `lte_e1`, and `rst_n` into the status builder behind a 132 ps
+  hold buffer. The strip's long nets go to M2 and M3 (43% of the wire) while
+  M7 carries 0.3%. Each of these needs its own fix (a register stage or a
+  gate enable from a register a cycle earlier, layer assignment of the strip's
+  long nets), and none is built.
+- **ECO delay cells left without wires.** On the top's ECO, three of its 19
+  delay cells and one other net got no global route and so no wires; a
+  partition trial left four the same way (`runs/partition_sixth.rst`). The
+  stage does not yet check for it; sign-off's parasitics and routing checks
+  do. The top's database of record is therefore finished from its route.
 - **Write broadcast.** The partitions' views carry a 320 ps input slew limit
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
