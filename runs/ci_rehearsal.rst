@@ -59,3 +59,14 @@ partition ``--early`` on its placement         PARTIAL: lock, placement, sdc,
 top ``--early`` on its synthesized netlist     PARTIAL: lock, sdc, constrained,
                                                exceptions pass
 =============================================  ======================================
+
+Rehearsal on ``dbd14b7``
+------------------------
+
+The same command on a clean clone of ``dbd14b7`` with an empty HOME, at a
+lower priority beside ECO, route and sign-off runs: exit 0, no FAIL line, 49
+minutes. Placement target checks: 837 pins on their edges, 16 chains of 388
+to 389 flops, 0 targets missed; ``python3 -m model check`` 22 passed. The
+later commits of that session change the ECO stage, the top's clock script,
+documents, ``signoff/pending`` and ``runs/signoff.csv``, none of which CI
+runs beyond the pending list that its sign-off groups read.

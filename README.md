@@ -10,9 +10,9 @@ merging write buffers and four 128x64 bank SRAMs each) under a top strip with
 the packet decoder, the HSPA+ preprocessing unit, the write broadcast spine and
 the MBIST sequencer. 34 SRAMs in all.
 
-![Routed partition](runs/partition_fourth.png)
+![Routed partition](runs/partition_sixth.png)
 
-The routed partition of the fourth pass (116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The last routed top (second pass) is in [runs/top_route.png](runs/top_route.png).
+The routed partition of record (sixth pass, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top routed on it (strip on the north, four partitions below) is in [runs/top_quarters.png](runs/top_quarters.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -45,23 +45,23 @@ gave it.
 | HSPA+ 5,114 half-iteration | 352 cycles | 342 (write buffers of 24) | bench `test=workload`, `e83e20e` |
 | read latency | 4 cycles | 3 | bench `test=workload`, `e83e20e` |
 | write to bank buffer | 6 edges | 6 | `checks/write_latency.py`, `b452387` |
-| MBIST, 34 macros in parallel | 4,000 cycles | 3,677 (RTL); 3,677 at gate level on the second pass | bench `test=mbist`, `e83e20e`; `runs/mbist_gate.rst` |
+| MBIST, 34 macros in parallel | 4,000 cycles | 3,677 (RTL); 3,677 at gate level on the final netlists, 7 of 7 fault runs as expected | bench `test=mbist`, `e83e20e`; `checks/gate_mbist.py` (`doc/test.rst`, sixth pass and `runs/top_quarters.rst`) |
 | bench coverage | 90% lines and branches | passes at both levels | `signoff --only coverage`, `b02317e` (top), `runs/signoff_fourth.rst` (partition) |
 | mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | `signoff --only mutants`, `b02317e` (top), `runs/signoff_fourth.rst` (partition) |
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | +17.5 ps | `runs/partition_fourth.rst`, `b02317e` |
 | partition routed, extracted, sign-off | 0 ps setup and hold | setup +5.4 ps, hold +5.1 ps (every mode and corner) | `runs/signoff_sixth.rst`, `e039081` |
-| top, global route on the partition's tree-stage views (trial) | 0 ps setup and hold | -147.6 ps setup, -44.9 ps hold | `runs/top_trunk.rst`, `e83e20e` |
-| top routed, extracted (frozen RTL) | 0 ps setup and hold | -260.6 ps setup, -17.4 ps hold (sign-off) | `runs/top_balanced.rst`, `runs/signoff_second.rst` |
-| flat timing across both levels, extracted | 0 ps setup and hold | not run on the fourth pass (no routed top on it); second pass: func -340.6 ps setup at SS and -39.5 ps hold, shift -24.8 ps hold at FF | `checks/flat_timing.py` (`runs/signoff_second.rst`) |
+| top, global route on the routed partition's views | 0 ps setup and hold | -153.3 ps setup, -36.2 ps hold (tree stage +1.6 ps, -18.1 ps) | `runs/top_quarters.rst`, `865bb69` |
+| top routed, extracted, sign-off | 0 ps setup and hold | -154.7 ps setup (595 of 7,774 endpoints), -38.5 ps hold (18 endpoints) | `runs/signoff_sixth_top.rst`, `e108ac3` |
+| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -158.2 ps setup at SS, -38.5 ps hold at FF (at the boundary -57.8 ps setup, `u_spine/bcast[17]_reg` into partition 3, and +12.6 ps hold); shift: -30.8 ps hold at FF (-8.7 ps at the boundary) | `checks/flat_timing.py` on the sixth pass and the top routed on it (`runs/signoff_sixth_top.rst`) |
 | cells per partition (estimate) | about 24,000 | 52,801 synthesized, 57,891 placed (sign-off's count, sixth pass) | `runs/partition_fourth.rst`, `runs/signoff_sixth.rst` |
 | cells at the top (estimate) | about 13,000 | 23,285 synthesized | `doc/plan.rst` (Cells by unit) |
-| scan chains | at most 400, within 10% | 16 x 388 to 389 per partition (fourth pass), 7 x 365 at the top (second pass) | `flow/check_targets.py`; `checks/scan_report.py` and `checks/scan_shift.py` on the second pass |
+| scan chains | at most 400, within 10% | 16 x 388 to 389 per partition, 7 x 374 to 375 at the top; 71 chains shift at their lengths | `checks/scan_report.py`, `checks/scan_shift.py` on the final netlists (`doc/test.rst`) |
 | partition outline | about 3:2 at 54%, die at most 20,400 um2 | 116.208 x 174.96 um, 20,332 um2, 53.6% routed | `checks/layout_figures.py`, `runs/signoff_fourth.rst` |
 | channels between partitions | at most 12 um | 9.936 um | `runs/top_route.rst` |
-| SLVT share | at most 28% | partition 2.8% (sixth pass); top 1.9% (second pass) | `checks/vt_share.py` |
-| register insertion at SS | measured | partition 230.0 to 382.5 ps, mean 287.9 ps (sixth pass) | `checks/layout_figures.py` |
-| port-register skew | 50 ps | partition passes the clocks check (fourth pass); top 62.1 ps at the tree stage (trial) | `runs/signoff_fourth.rst`, `runs/top_trunk.rst` |
-| static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (sixth pass); top 1.09% VDD, 1.11% VSS at 269.5 mW (second pass) | `runs/signoff_sixth.rst`, `runs/signoff_second.rst` |
+| SLVT share | at most 28% | partition 2.8% (sixth pass); top 5.0% | `checks/vt_share.py` |
+| register insertion at SS | measured | partition 230.0 to 382.5 ps, mean 287.9 ps (sixth pass); top 485.2 to 680.5 ps, mean 552.9 ps | `checks/layout_figures.py` |
+| port-register skew | 50 ps | partition passes the clocks check (sixth pass); top 69.8 ps at SS on 5 of 98 | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
+| static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (sixth pass); top passes | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
 | DRC, LVS, routing, grid | as locked | partition passes (fourth pass, second run); top passes (second pass) | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
 | sign-off | SIGNOFF PASS | partition: every miss open in `signoff/pending` (fourth pass, second run, slack and ir); top SIGNOFF OPEN (second pass); every miss is in `signoff/pending` | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
 
@@ -127,13 +127,18 @@ What is open, in the order it will be worked:
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
   built.
-- **Flat timing.** Not run on the fourth pass, since the top has not been
-  routed on it. The mbist mode has not been run flat on any routed top.
-- **Hand-off views, MBIST and scan results.** `make handoff`,
-  `checks/gate_mbist.py` and `checks/scan_report.py` ran on the second pass's
-  databases (`runs/mbist_gate.rst`, `runs/scan_report.rst`, the manifest in
-  `doc/handoff_manifest.txt`), not on the fourth pass. Release 1.0 is not
-  tagged.
+- **Flat timing.** Run in func, mbist and shift at SS and FF with both
+  levels' extracted parasitics on the sixth pass and the top routed on it:
+  it fails with the top (-158.2 ps setup, -38.5 ps hold; at the boundary
+  -57.8 ps setup from the spine's broadcast register into partition 3's match
+  registers, which sit 49 ps ahead of the partition's mean, and -8.7 ps hold
+  in shift). Record: `runs/signoff_sixth_top.rst`.
+- **Hand-off views, MBIST and scan results.** `make handoff` ran on the final
+  databases of the sixth pass and of the top routed on it (manifest in
+  `doc/handoff_manifest.txt`, pin lists in `doc/pins/`); the gate-level MBIST
+  (7 of 7 runs) and the scan chain trace and shift (71 chains) pass on those
+  netlists (`doc/test.rst`). The top's views are of a top whose timing is
+  open. Release 1.0 is not tagged, since neither level is signed off.
 - **Cell counts.** Both levels are far over the estimates (partition 52,801
   synthesized against 24,000, top 23,285 against 13,000). The four AGUs take
   about 22,300 cells per partition, so no write-buffer depth brings the
@@ -146,7 +151,7 @@ What is open, in the order it will be worked:
   consecutive cycles) pass on the frozen RTL too, since its top already sent
   the partitions the qualified start. The registered start enable now makes
   every level judge a start by the same level.
-- **CI time.** CI passed in 52 minutes from a clean checkout with an empty
-  HOME (commit `e83e20e`, run at a lower priority beside a partition ECO and
-  sign-off run; 35 minutes on `6751173`); the aim is 20.
+- **CI time.** CI passed in 49 minutes from a clean checkout with an empty
+  HOME (commit `dbd14b7`, run at a lower priority beside ECO, route and
+  sign-off runs; 35 minutes on `6751173`); the aim is 20.
 - **Not yet run:** `make signoff` end to end from a clean checkout in one go.
