@@ -368,3 +368,13 @@ utilization. The record of each run is in the file named in the first column.
      - 0 router violations
      - 39,044 cells, 74.3%
      - scratch worktree of ``e108ac3``
+   * - ``signoff_sixth_top`` (second run)
+     - top
+     - sign-off: 25 pass; slack, clocks, electrical, levels open; record stale
+     - -154.7
+     - -25,710
+     - -38.5
+     - 
+     - drc pass
+     - 117,762 um2 die
+     - ``e108ac3``

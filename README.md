@@ -61,9 +61,9 @@ gave it.
 | SLVT share | at most 28% | partition 2.8% (sixth pass); top 5.0% | `checks/vt_share.py` |
 | register insertion at SS | measured | partition 230.0 to 382.5 ps, mean 287.9 ps (sixth pass); top 485.2 to 680.5 ps, mean 552.9 ps | `checks/layout_figures.py` |
 | port-register skew | 50 ps | partition passes the clocks check (sixth pass); top 69.8 ps at SS on 5 of 98 | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
-| static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (sixth pass); top passes | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
-| DRC, LVS, routing, grid | as locked | partition passes (fourth pass, second run); top passes (second pass) | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
-| sign-off | SIGNOFF PASS | partition: every miss open in `signoff/pending` (fourth pass, second run, slack and ir); top SIGNOFF OPEN (second pass); every miss is in `signoff/pending` | `runs/signoff_fourth.rst`, `runs/signoff_second.rst` |
+| static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (sixth pass); top 1.48% at 279.6 mW | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
+| DRC, LVS, routing, grid | as locked | pass at both levels (sixth pass and the top routed on it) | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN, 28 checks pass, ir open; top: 25 checks pass, slack, clocks, electrical and levels open; every miss is in `signoff/pending` | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
 
 ## Tools
 
