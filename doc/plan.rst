@@ -73,10 +73,14 @@ At the top, the partitions' clock pins leave the clock net before the tree and
 hang from an H-tree in the strip: SLVT repeaters from the port to the middle
 of the four pins, a branch buffer between each pair of partitions and a tap
 buffer above each pin, so that every pin sees the same six buffers. The top's
-own registers get a tree of their own. Delay buffers at the root of the top's
-tree, or at a partition's tap, then bring every partition's mean register
-arrival to within 10 ps of the top's mean at the slow corner. Flat
-timing with extracted parasitics checks the paths between the levels.
+own registers hang from a top tap beside each partition's tap, the registers
+of each quarter of the strip from the nearest one. Delay buffers in front of
+each top tap, by its own quarter's mean, and at a partition's tap then bring
+every quarter's and every partition's mean register arrival to within 10 ps
+of a common mean at the slow corner, as measured on a trial global route of
+the tree stage (the tree's own estimate reads 50 to 100 ps early there, the
+largest quarter most). Flat timing with extracted parasitics checks the paths
+between the levels.
 
 ``rst_n`` is synchronous and active low (the kit's scan flops have no
 asynchronous reset). It is registered at the top's west edge and again at each
