@@ -122,7 +122,10 @@ What is open, in the order it will be worked:
   delay cells and one other net got no global route and so no wires; a
   partition trial left four the same way (`runs/partition_sixth.rst`). The
   stage does not yet check for it; sign-off's parasitics and routing checks
-  do. The top's database of record is therefore finished from its route.
+  do. The top's database of record is therefore finished from its route, by
+  calling the finishing stage on `7_route.odb` directly; `make final-top`
+  finishes from the ECO's database and so does not rebuild that top as it
+  stands.
 - **Write broadcast.** The partitions' views carry a 320 ps input slew limit
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
