@@ -108,6 +108,25 @@ proc shrink_hold_buffers {setup_margin hold_margin} {
   return $swapped
 }
 
+# Signal nets with two or more pins and no wires. The incremental route left some of
+# the delay cells' nets without a global route, and so without wires (four at the
+# top), which only sign-off's parasitics and routing checks would otherwise report.
+proc nets_without_wires {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
 proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
@@ -195,6 +214,10 @@ for {set round 1} {$round <= 1} {incr round} {
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route {*}$route_options
   write_db $::env(FLOW_OUT)
+  set open [nets_without_wires]
+  if {[llength $open]} {
+    error "ECO: [llength $open] nets with no wires after the route: [lrange $open 0 9]"
+  }
 
   extract_and_read $::env(FLOW_OUT) $build/eco_$round.spef
   report_stage_timing eco_$round

@@ -121,11 +121,12 @@ What is open, in the order it will be worked:
 - **ECO delay cells left without wires.** On the top's ECO, three of its 19
   delay cells and one other net got no global route and so no wires; a
   partition trial left four the same way (`runs/partition_sixth.rst`). The
-  stage does not yet check for it; sign-off's parasitics and routing checks
-  do. The top's database of record is therefore finished from its route, by
-  calling the finishing stage on `7_route.odb` directly; `make final-top`
-  finishes from the ECO's database and so does not rebuild that top as it
-  stands.
+  ECO stage now stops when a net of two or more pins has no wires: the check
+  fails on the top's ECO database (those four nets) and passes on the
+  partition's. The cause, delay cells whose nets the incremental global route
+  skips, is not fixed, so `make final-top` stops at the top's ECO stage. The
+  top's database of record is finished from its route, by calling the
+  finishing stage on `7_route.odb` directly.
 - **Write broadcast.** The partitions' views carry a 320 ps input slew limit
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
