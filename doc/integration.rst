@@ -46,8 +46,8 @@ one, so lane i's pins face SISO lane i. Lanes 4p to 4p+3 lie under partition p,
 each over a quarter of it. The order of the pins inside a group is free. The
 shared pins ``lane_start``, ``lane_dir``, ``lane_block`` and ``lane_done`` are
 on the south edge as well, at no fixed place. For example, in the routed top
-of run ``top_balanced`` lane 0's group spans x = 13.4 to 27.2 um and lane 15's
-x = 495.0 to 503.4 um.
+of run ``top_quarters`` lane 0's group spans x = 11.2 to 28.5 um and lane 15's
+x = 475.9 to 492.7 um.
 
 **LLR bus.** Bits [72p+71:72p] form slice p, which crosses partition p. Each
 bit leaves the south edge (``llr_out``) in the column where it enters the north
@@ -63,33 +63,13 @@ than two tracks from its entry column, and on a slice whose order differs
 between the edges. ``make handoff-selftest`` runs it on copies of the files
 with two lanes' pins or two LLR exits swapped, where it must fail.
 
-**Status.** The lane rule holds at both levels in the current layout. The LLR
-rule does not: the floorplan keeps each slice's entry and exit pins over their
-partition but lets the pin placer order each edge on its own. Figures from the
-routed partition of run ``partition_route`` and the routed top of run
-``top_balanced``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Exit east of entry
-     - Bits over two tracks
-     - Places out of order, per slice
-     - Layer changes
-   * - ``interleaver_partition``
-     - 0.29 to 1.63 um, median 1.30 um
-     - 72 of 72
-     - 13 of 72
-     - 2 of 72
-   * - ``interleaver_top``
-     - 0.62 to 6.21 um, median 1.70 um
-     - 288 of 288
-     - 29 to 34 of 72
-     - 188 of 288
-
-Until the floorplan places each ``llr_out`` pin under its ``llr_in`` pin, the
-LLR buffer's owner must jog every bit by up to 6.2 um across the block.
+**Status.** Both rules hold at both levels in the layouts of runs
+``signoff_sixth`` (partition) and ``top_quarters`` (top): ``make check-pins``
+passes on the pin files that ``make handoff`` wrote from them (4 lanes and 72
+LLR bits in one slice in the partition, 16 lanes and 288 LLR bits in four
+slices at the top). On the layouts of runs ``partition_route`` and
+``top_balanced`` the LLR rule had not held: every bit left up to 6.2 um east
+of its entry.
 
 Hand-off views
 --------------
