@@ -54,7 +54,7 @@ gave it.
 | top routed, extracted, sign-off | 0 ps setup and hold | -154.7 ps setup (595 of 7,774 endpoints), -38.5 ps hold (18 endpoints) | `runs/signoff_sixth_top.rst`, `e108ac3` |
 | flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -158.2 ps setup at SS, -38.5 ps hold at FF (at the boundary -57.8 ps setup, `u_spine/bcast[17]_reg` into partition 3, and +12.6 ps hold); shift: -30.8 ps hold at FF (-8.7 ps at the boundary) | `checks/flat_timing.py` on the sixth pass and the top routed on it (`runs/signoff_sixth_top.rst`) |
 | cells per partition (estimate) | about 24,000 | 52,801 synthesized, 57,891 placed (sign-off's count, sixth pass) | `runs/partition_fourth.rst`, `runs/signoff_sixth.rst` |
-| cells at the top (estimate) | about 13,000 | 23,285 synthesized | `doc/plan.rst` (Cells by unit) |
+| cells at the top (estimate) | about 13,000 | 23,285 synthesized, 29,374 placed (sign-off's count) | `doc/plan.rst` (Cells by unit), `runs/signoff_sixth_top.rst` |
 | scan chains | at most 400, within 10% | 16 x 388 to 389 per partition, 7 x 374 to 375 at the top; 71 chains shift at their lengths | `checks/scan_report.py`, `checks/scan_shift.py` on the final netlists (`doc/test.rst`) |
 | partition outline | about 3:2 at 54%, die at most 20,400 um2 | 116.208 x 174.96 um, 20,332 um2, 53.6% routed | `checks/layout_figures.py`, `runs/signoff_fourth.rst` |
 | channels between partitions | at most 12 um | 9.936 um | `runs/top_route.rst` |
