@@ -378,3 +378,13 @@ utilization. The record of each run is in the file named in the first column.
      - drc pass
      - 117,762 um2 die
      - ``e108ac3``
+   * - ``signoff_sixth_top`` (third run, ``--record``)
+     - top
+     - sign-off: SIGNOFF OPEN, 25 pass; slack, clocks, electrical, levels open
+     - -154.7
+     - -25,710
+     - -38.5
+     - 
+     - drc pass
+     - 117,762 um2 die
+     - ``e108ac3``

@@ -16,19 +16,20 @@ interleaver_partition,setup_slack_ns,0.005394
 interleaver_partition,synth_cells,52801
 interleaver_partition,timed_endpoints,41000
 interleaver_partition,wire_length_um,411858
-interleaver_top,bench_hspa_half_cycles,341
-interleaver_top,bench_lte_half_cycles,395
+interleaver_top,bench_hspa_half_cycles,342
+interleaver_top,bench_lte_half_cycles,396
 interleaver_top,bench_mbist_cycles,3677
 interleaver_top,bench_read_latency_cycles,3
-interleaver_top,cell_area_um2,3741.49
-interleaver_top,core_area_um2,120212
-interleaver_top,die_area_um2,121839
-interleaver_top,excepted_endpoints,536
+interleaver_top,cell_area_um2,3918.2
+interleaver_top,core_area_um2,116164
+interleaver_top,die_area_um2,117762
+interleaver_top,excepted_endpoints,568
 interleaver_top,exceptions,16
-interleaver_top,hold_slack_ns,-0.017421
+interleaver_top,hold_slack_ns,-0.038476
 interleaver_top,multicycles,19
 interleaver_top,period_ns,1
-interleaver_top,setup_slack_ns,-0.260619
-interleaver_top,synth_cells,22654
-interleaver_top,timed_endpoints,24590
-interleaver_top,wire_length_um,434352
+interleaver_top,power_mw,279.636
+interleaver_top,setup_slack_ns,-0.154742
+interleaver_top,synth_cells,23285
+interleaver_top,timed_endpoints,24968
+interleaver_top,wire_length_um,445641

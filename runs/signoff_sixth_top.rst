@@ -8,8 +8,10 @@ from its route, since its ECO left four nets without wires. The partition is
 the sixth pass's (``signoff_sixth``). The first run was stopped by the
 machine's memory limit beside other runs (its Python process was killed after
 the bench check); the second ran in full and ended SIGNOFF FAIL on the record
-alone (the record held the second pass's top); a third, with ``--record``,
-writes the figures below into ``runs/signoff.csv``.
+alone (the record held the second pass's top); the third, with ``--record``,
+wrote its 17 figures into ``runs/signoff.csv`` and ended SIGNOFF OPEN: 25
+checks pass; slack, clocks, electrical and levels are open, each with its
+``signoff/pending`` row.
 
 Second run: 25 checks pass, among them drc (0 violations), lvs, routing,
 parasitics, grid, ir (1.48% against the top's 2%, now that its power counts

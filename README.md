@@ -63,7 +63,7 @@ gave it.
 | port-register skew | 50 ps | partition passes the clocks check (sixth pass); top 69.8 ps at SS on 5 of 98 | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
 | static IR drop | 3% a rail, 1% partition and 2% top | partition 1.29% VSS, VDD passes (sixth pass); top 1.48% at 279.6 mW | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
 | DRC, LVS, routing, grid | as locked | pass at both levels (sixth pass and the top routed on it) | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN, 28 checks pass, ir open; top: 25 checks pass, slack, clocks, electrical and levels open; every miss is in `signoff/pending` | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN, 28 checks pass, ir open; top SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open; every miss is in `signoff/pending` | `runs/signoff_sixth.rst`, `runs/signoff_sixth_top.rst` |
 
 ## Tools
 
