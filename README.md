@@ -87,7 +87,7 @@ with numpy, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | the hand-off views of both levels under `build/handoff`, with a manifest (`doc/integration.rst`) |
 | `make checks-selftest` | each of those checks on a bad input, where it must fail |
 
-`build/` is a working folder and is never committed. Runs use 8 threads.
+`build/` is a working folder and is never committed. Runs use 8 threads (the top of `runs/top_quarters.rst`: four, from its placement on).
 
 ## Open items
 
