@@ -70,3 +70,10 @@ to 389 flops, 0 targets missed; ``python3 -m model check`` 22 passed. The
 later commits of that session change the ECO stage, the top's clock script,
 documents, ``signoff/pending`` and ``runs/signoff.csv``, none of which CI
 runs beyond the pending list that its sign-off groups read.
+
+Rehearsal on ``480e24a``
+------------------------
+
+The same command on a clean clone of ``480e24a`` with an empty HOME, at
+normal priority on an otherwise idle machine: exit 0, no FAIL line, about 30
+minutes (started 23:58, log closed 00:28).
