@@ -75,5 +75,5 @@ Rehearsal on ``480e24a``
 ------------------------
 
 The same command on a clean clone of ``480e24a`` with an empty HOME, at
-normal priority on an otherwise idle machine: exit 0, no FAIL line, about 30
-minutes (started 23:58, log closed 00:28).
+normal priority on an otherwise idle machine: exit 0, no FAIL line, about 26
+minutes (started 23:58, log closed 00:24).

@@ -155,7 +155,7 @@ What is open, in the order it will be worked:
   consecutive cycles) pass on the frozen RTL too, since its top already sent
   the partitions the qualified start. The registered start enable now makes
   every level judge a start by the same level.
-- **CI time.** CI passed in about 30 minutes from a clean checkout with an
+- **CI time.** CI passed in about 26 minutes from a clean checkout with an
   empty HOME on an otherwise idle machine (commit `480e24a`), and in 49 minutes
   at a lower priority beside ECO, route and sign-off runs (`dbd14b7`); the aim
   is 20.
