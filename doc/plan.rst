@@ -875,6 +875,23 @@ test, and is added to the table below with it.
      - Report: the port-register step at the top left these registers
        150 ps after the mean, behind a clock gate enabled from
        ``cfg_in_valid``.
+   * - The packet decoder keeps its own register of the spine's
+       ``half_running``, loaded from the spine's next state, and its commit
+       reads that copy; the status flag keeps the spine's register. An RTL
+       assertion holds the two equal in every cycle after reset.
+     - Report: the top's sign-off run of the seventh pass
+       (``signoff_seventh_top``) missed setup by 24.7 ps from the spine's
+       ``half_running`` register, through the decoder's commit logic, into the
+       table reload's ``prm_valid`` registers: the wire ran from the strip's
+       middle to its west end ahead of the commit logic.
+   * - The spine arbiter registers each bank's room bits beside the
+       occupancy model. The next room is formed from the drained occupancy
+       for each number of grants in parallel with the grants, and picked by
+       them; an RTL assertion holds it equal to the compare of the occupancy
+       it replaces.
+     - Report: the same run's other misses (-9.7 ps and less) ran through the
+       arbiter's occupancy cone: the occupancy register, the room compare,
+       the grant and the occupancy adder.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

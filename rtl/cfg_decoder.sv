@@ -20,6 +20,7 @@ module cfg_decoder
   // half-iteration activity, lane_start from the pin
   input  logic                  lane_start,
   input  logic                  half_running,
+  input  logic                  half_running_next,
 
   // preprocessing
   output logic                  preproc_start,
@@ -261,21 +262,40 @@ module cfg_decoder
   // keeps the level open, and a start in its commit cycle is taken and waits for the reload.
   // Without a configuration a taken start can only be one that waits for this CONFIG, so it
   // does not hold the commit.
+  // The commit reads the decoder's own register of the spine's half_running, loaded from
+  // the spine's next state, so that it holds the same value in every cycle while the
+  // register sits beside this logic at the strip's west end (the top's sign-off slack of the
+  // seventh pass). The status flag keeps the spine's register.
   logic half_active;
   logic block_idle;
   logic idle_last;
   logic commit;
+  logic half_running_local;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       idle_last <= 1'b0;
+      half_running_local <= 1'b0;
     end
     else begin
       idle_last <= (state == WAIT_IDLE) & block_idle;
+      half_running_local <= half_running_next;
     end
   end
 
-  assign half_active = configured & (start_taken | half_running);
+  // Judged only after a reset has been seen; the flag has no load in the netlist.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen) begin
+      assert (half_running_local == half_running) else $error("decoder's half_running copy differs from the spine's");
+    end
+  end
+
+  assign half_active = configured & (start_taken | half_running_local);
   assign block_idle = ~half_active & ~preproc_busy & ~reload_busy & ~mbist_busy;
   assign commit = (state == WAIT_IDLE) & block_idle & idle_last;
 

@@ -76,6 +76,7 @@ module interleaver_top
   // partition, which each register it once more and take a lane_start only under it. The
   // start pin itself goes to every level without any qualification from the strip.
   logic                 half_running;
+  logic                 half_running_next;
   logic                 start_enable;
   logic                 preproc_start;
   logic                 preproc_standard;
@@ -115,6 +116,7 @@ module interleaver_top
     .cfg_in_last(cfg_in_last),
     .lane_start(lane_start),
     .half_running(half_running),
+    .half_running_next(half_running_next),
     .preproc_start(preproc_start),
     .preproc_standard(preproc_standard),
     .preproc_two_blocks(preproc_two_blocks),
@@ -347,7 +349,8 @@ module interleaver_top
     .banks_idle(banks_idle),
     .start_taken(start_taken),
     .lane_done(lane_done),
-    .half_running(half_running)
+    .half_running(half_running),
+    .half_running_next(half_running_next)
   );
 
   // partitions

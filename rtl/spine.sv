@@ -32,7 +32,8 @@ module spine
   // half-iteration state
   output logic                      start_taken,
   output logic                      lane_done,
-  output logic                      half_running
+  output logic                      half_running,
+  output logic                      half_running_next
 );
 
   logic                             start_in;
@@ -68,9 +69,13 @@ module spine
       enable_in <= start_enable;
       done_seen <= lane_done;
       done_seen_last <= done_seen;
-      half_running <= start_accept | (half_running & ~done_rise);
+      half_running <= half_running_next;
     end
   end
+
+  // The packet decoder keeps its own register of this next state at the strip's west end,
+  // so that its commit logic does not wait for a wire from the strip's middle.
+  assign half_running_next = start_accept | (half_running & ~done_rise);
 
   assign done_rise = done_seen & ~done_seen_last;
   assign start_accept = start_in & enable_in & (~half_running | done_rise);

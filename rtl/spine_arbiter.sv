@@ -63,12 +63,8 @@ module spine_arbiter
 
   // bank room from the occupancy model, bit k-1: room for k more
   // A non-empty model drains one in the same cycle, so k fit while occupancy + k - 1 is at
-  // most the depth. An empty one takes four in any case.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
-    for (genvar k = 1; k <= LIMIT; k++) begin : g_k
-      assign room[bank][k-1] = (occupancy[bank] <= OCCUPANCY_W'(FIFO_DEPTH - k + 1));
-    end
-  end
+  // most the depth. An empty one takes four in any case. The room is registered beside the
+  // occupancy it follows (see the occupancy model), so that no grant waits for a compare.
 
   // rank among the heads for the same bank
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rank
@@ -126,21 +122,48 @@ module spine_arbiter
   end
 
   // occupancy model
+  // The next room is formed from the drained occupancy for each number of grants, in
+  // parallel with the grants, and picked by them: room for k after n grants is
+  // drained + n + k - 1 at most the depth.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_model
+    logic [LIMIT:0][LIMIT-1:0] room_after;
+
     assign bank_drain[bank] = (occupancy[bank] != '0);
     assign drained[bank] = occupancy[bank] - OCCUPANCY_W'(bank_drain[bank]);
+
+    for (genvar n = 0; n <= LIMIT; n++) begin : g_after
+      for (genvar k = 1; k <= LIMIT; k++) begin : g_k
+        assign room_after[n][k-1] = (drained[bank] <= OCCUPANCY_W'(FIFO_DEPTH - k + 1 - n));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         occupancy[bank] <= '0;
+        room[bank] <= '1;
       end
       else begin
         case (granted[bank])
-          4'b0001: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(1);
-          4'b0011: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(2);
-          4'b0111: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(3);
-          4'b1111: occupancy[bank] <= drained[bank] + OCCUPANCY_W'(4);
-          default: occupancy[bank] <= drained[bank];
+          4'b0001: begin
+            occupancy[bank] <= drained[bank] + OCCUPANCY_W'(1);
+            room[bank] <= room_after[1];
+          end
+          4'b0011: begin
+            occupancy[bank] <= drained[bank] + OCCUPANCY_W'(2);
+            room[bank] <= room_after[2];
+          end
+          4'b0111: begin
+            occupancy[bank] <= drained[bank] + OCCUPANCY_W'(3);
+            room[bank] <= room_after[3];
+          end
+          4'b1111: begin
+            occupancy[bank] <= drained[bank] + OCCUPANCY_W'(4);
+            room[bank] <= room_after[4];
+          end
+          default: begin
+            occupancy[bank] <= drained[bank];
+            room[bank] <= room_after[0];
+          end
         endcase
       end
     end
@@ -155,6 +178,10 @@ module spine_arbiter
       end
       else if (reset_seen) begin
         assert (occupancy[bank] <= OCCUPANCY_W'(FIFO_DEPTH)) else $error("occupancy model above the FIFO depth");
+        for (int k = 1; k <= LIMIT; k++) begin
+          assert (room[bank][k-1] == (occupancy[bank] <= OCCUPANCY_W'(FIFO_DEPTH - k + 1)))
+            else $error("registered bank room differs from the occupancy model");
+        end
       end
     end
   end
