@@ -343,9 +343,16 @@ proc max_utilization {} {
 # front of its D pin, and loses it again if setup then falls below setup_margin (ps). Rounds repeat until
 # nothing is left within hold_margin (ps) or nothing more can be padded. After extraction
 # (parasitics none) the new nets stay unannotated until the next extraction.
-proc pad_hold_endpoints {hold_margin setup_margin {parasitics placement}} {
+# at_endpoint 1 puts each delay cell at its endpoint's pin, which the detailed
+# placement then moves to the nearest free site. Without it the resizer picks the
+# place, and on the top a pad at a partition's LLR input drove the wire to the
+# partition's edge at 0.376 ns of slew (sign-off of the seventh pass).
+proc pad_hold_endpoints {hold_margin setup_margin {parasitics placement} {at_endpoint 0}} {
   set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set padded 0
+  set located 0
   for {set round 0} {$round < 4} {incr round} {
     set ends {}
     foreach end [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin \
@@ -368,7 +375,22 @@ proc pad_hold_endpoints {hold_margin setup_margin {parasitics placement}} {
     set new {}
     foreach pin $pins {
       set name holdpad_[file rootname [file tail $::env(FLOW_OUT)]]_$::hold_pad_count
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+      set location {}
+      if {$at_endpoint} {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          error "hold pad: no instance pin $pin in the database"
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set location [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        incr located
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net {*}$location
       # the tool may number the name, so the pad is found as the pin's new driver
       set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
       lappend new [get_full_name [get_cells -of_objects $driver]] $pin
@@ -401,7 +423,7 @@ proc pad_hold_endpoints {hold_margin setup_margin {parasitics placement}} {
       break
     }
   }
-  puts "hold pads: $padded delay cells"
+  puts "hold pads: $padded delay cells, $located placed at their endpoints"
   return $padded
 }
 set hold_pad_count 0

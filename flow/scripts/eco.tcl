@@ -232,8 +232,10 @@ for {set round 1} {$round <= 1} {incr round} {
   # resizer's hold repair put its buffers at the driver: an HB4 on two broadcast inputs
   # took 160 ps once routed (-42.6 ps), and limited to HB1 and HB2 an HB2 at a broadcast
   # port drove the wire to its input buffer in 168 ps (-78.4 ps, seventh pass).
+  # At the top each delay cell stands at its endpoint's pin; the partition keeps the
+  # resizer's placement of its signed-off pass.
   unset_dont_use HB1xp67_ASAP7_75t_R
-  pad_hold_endpoints 15 40 none
+  pad_hold_endpoints 15 40 none [expr {$level eq "top"}]
 
   # Legalize the new and resized cells only. Every other cell is locked, so that no
   # routed neighbour moves.
