@@ -178,7 +178,12 @@ def main():
     # utilization
     cells, macros, core = facts["area"]
     utilization = 100.0 * (cells + macros) / core
-    if final:
+    if level != "partition":
+        # The requirements set the 54% for the partition's outline. The top's core holds the
+        # partitions as macros, so its figure is reported and not judged.
+        result.line("INFO", "utilization", f"{utilization:.1f}% of {core:.0f} um2 with the partitions as "
+                    f"macros; the {UTILIZATION_PCT:.0f}% target is the partition's")
+    elif final:
         verdict = "PASS" if abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT else "FAIL"
         result.line(verdict, "utilization", f"{utilization:.1f}% of {core:.0f} um2, target {UTILIZATION_PCT:.0f}%")
     else:

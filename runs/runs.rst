@@ -458,3 +458,13 @@ utilization. The record of each run is in the file named in the first column.
      - drc pass
      - 28,485 cells, 117,762 um2 die
      - ``7ebfcee``
+   * - ``make_signoff_dee6800`` (``make signoff`` from an empty build, one call)
+     - both
+     - GDS of both levels, sign-off and the project's checks: partition SIGNOFF PASS, top SIGNOFF OPEN (slack, electrical); exit 2 (flat timing, the top's utilization target)
+     - -24.7
+     - -116
+     - +13.2
+     - 0
+     - 0 router violations, drc pass
+     - 58,030 and 28,485 cells
+     - ``dee6800``
