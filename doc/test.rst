@@ -233,3 +233,45 @@ test drives them.
 No ATPG tool is installed, so no patterns have been generated and no fault
 coverage is claimed for scan. The shift simulation shows that every chain
 shifts, and nothing about capture.
+
+Mutant survivors
+----------------
+
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more
+in control logic at each level; the bars are 26 and 14 caught. Both levels
+pass. The survivors of the last draws are listed here, each still owed a
+better test unless its reason says that no input reaches it.
+
+Partition (run ``make_signoff_dee6800``): 26 of 30 and 19 of 20 caught.
+
+- 18: ``agu_lane.sv`` line 508, the constant of ``table_held <= 1'b0``
+  inverted. Not analysed.
+- 19: ``bank_fifo.sv`` line 89, a term of the saturating sum of
+  ``entry_load`` inverted. Not analysed.
+- 22: ``bank_fifo.sv`` line 163, the FIFO's reset condition for
+  ``merge_slots`` stuck off. Not analysed; the bench's reset run starts with
+  the slots empty.
+- 27: ``bank_fifo.sv`` line 195, bit 7 of the drain's byte merge stuck at 0.
+  Not analysed.
+- 103 (control): ``agu_params.sv`` line 118, ``word_write`` stuck at 1 as
+  the condition of the slot case. Not analysed.
+
+Top (draw on the RTL of ``93e6cc5``, ``signoff --only coverage,mutants``):
+26 of 30 and 17 of 20 caught.
+
+- 17: ``saturating_count.sv`` line 22, a term of the arbiter's rank count
+  stuck at 1. Not analysed.
+- 26: ``preproc.sv`` line 506, a bit of the HSPA+ base-row constant
+  inverted. Not analysed.
+- 27: ``preproc.sv`` line 1150, ``modulus[5]`` stuck at 0 in the prime
+  compare. Not analysed.
+- 29: ``sram_256x32_1p.sv`` line 77, a table SRAM's ``macro_ce`` stuck at 1.
+  Reads that no output uses; not set aside by the check.
+- 92 (control): ``cfg_decoder.sv``, ``configured`` stuck at 1 in
+  ``half_active``. By reasoning, not proved: an unconfigured decoder waits to
+  commit only after a reset or an MBIST, when the start level is closed, and
+  it commits one cycle after it enters the wait, before a level opened by
+  the waiting CONFIG can take a start. So no input reaches a cycle in which
+  the term decides, and the term stays as a guard.
+- 96, 97 (control): ``agu_lane.sv`` lines 501 and 263, the table read and
+  table write enables stuck at 1. Not analysed.
