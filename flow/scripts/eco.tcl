@@ -173,6 +173,47 @@ proc guide_local_nets {margin} {
   return $guided
 }
 
+# Detailed route of the ECO. The router can stop with DRT-1231, a pin without an access
+# point, on a register that the ECO did not touch (the top routed on the seventh pass,
+# u_spine/bcast[149]_reg/SE, 30% into the second pass). The wires of every signal net on
+# that pin's instance are then destroyed, so that they no longer block the pin, and the
+# route runs again over the same guides, at most 'tries' times.
+proc route_with_access_retries {block route_options tries} {
+  for {set try 1} {1} {incr try} {
+    # the router's lines go to a file of their own as well, where the stop is read
+    set route_log $::env(FLOW_BUILD)/eco_route_$try.log
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
+      return
+    }
+    set channel [open $route_log]
+    set lines [read $channel]
+    close $channel
+    if {$try >= $tries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $lines -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL"} {
+      error "ECO route: $message, and no pin $pin_name in the database"
+    }
+    set cleared {}
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend cleared [$net getName]
+      }
+    }
+    puts "ECO route: try $try stopped at $pin_name without an access point; wires of [llength $cleared] nets destroyed: $cleared"
+  }
+}
+
 proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
@@ -271,7 +312,7 @@ for {set round 1} {$round <= 1} {incr round} {
   puts "ECO round $round: $changed nets to reroute"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   guide_local_nets [expr {2 * [$block getDbUnitsPerMicron]}]
-  detailed_route {*}$route_options
+  route_with_access_retries $block $route_options 4
   write_db $::env(FLOW_OUT)
   set open [nets_without_wires]
   if {[llength $open]} {
