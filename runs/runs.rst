@@ -468,3 +468,13 @@ utilization. The record of each run is in the file named in the first column.
      - 0 router violations, drc pass
      - 58,030 and 28,485 cells
      - ``dee6800``
+   * - ``top_decoder_copy`` (RTL of ``93e6cc5``, ECO of ``93937a5``)
+     - top
+     - GDS; not taken to sign-off (97 router violations after the ECO's second route)
+     - -14.3
+     - -105
+     - -5.7
+     - 0
+     - 97 router violations
+     - 23,907 cells at synthesis
+     - ``93937a5``

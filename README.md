@@ -93,6 +93,14 @@ with numpy, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 Every miss of the sign-off runs is listed in `signoff/pending` with its figure.
 What is open, in the order it will be worked:
 
+- **Top on the current RTL.** The RTL of `93e6cc5` gives the decoder its own
+  register of the spine's `half_running` and registers the arbiter's bank
+  room. Its top (`runs/top_decoder_copy.rst`) read -23.6 ps at global route
+  against -30.8 ps, and -14.3 ps setup and -5.7 ps hold after an ECO whose
+  second detailed route (after a DRT-1231 stop, now retried by the ECO) left
+  97 router violations. It is not signed off; the figures in the table are
+  those of the top of record below, which was built on the RTL before
+  `93e6cc5`.
 - **Top timing** (the top's slack check). The top of record
   (`runs/top_layers.rst`) was built by `make final-top` with its ECO: setup
   -24.7 ps at sign-off on 21 of 7,774 endpoints, hold passes. The worst path
@@ -147,7 +155,13 @@ What is open, in the order it will be worked:
   empty HOME on an otherwise idle machine (commit `480e24a`), and in 35
   minutes beside the top's flow run and a sign-off run (`a9f08dd`); the aim
   is 20.
-- **Not yet run:** `make signoff` end to end from a clean checkout in one go.
+- **`make signoff` end to end** ran in one call from an empty build on
+  `dee6800` in 3 h 16 min (`runs/make_signoff_dee6800.rst`): partition
+  SIGNOFF PASS, top SIGNOFF OPEN, every figure as in the runs of record; it
+  exits 2 on flat timing (and on the top's utilization target, which the
+  script no longer judges at the top). Not yet run on the current commit.
+- **Mutant survivors** are listed in `doc/test.rst` (Mutant survivors); most
+  are not analysed and are owed better tests.
   The partition of record was built by `make` from its power grid on (its
   synthesis and floorplan are earlier builds whose stamps match), and the top
   from synthesis, in builds whose stamps match this checkout; neither came
