@@ -920,6 +920,16 @@ test, and is added to the table below with it.
        (``runs/top_bus_rest.rst``) missed setup by 3.4 ps on one endpoint,
        from the sequencer's state through the decode, the decoder's commit
        and the reload unit into ``prm_valid[3]``.
+   * - The spine arbiter's rotating priority is a registered thermometer
+       code (bit i set while lane i is at or after the rotation's pointer),
+       shifted by one lane a cycle, in place of a binary pointer compared
+       with each lane number. An RTL assertion holds the code equal to those
+       compares of a pointer kept for it alone.
+     - Report: the top on the RTL of ``43477c6``
+       (``runs/top_busy_register.rst``) missed by 35.2 ps at placement and
+       72.2 ps after the detailed route, with its worst paths from the
+       pointer's four bits through the compares of all sixteen lanes into the
+       ranks, the grants and the bank room and occupancy registers.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

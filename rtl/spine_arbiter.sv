@@ -21,8 +21,8 @@ module spine_arbiter
   localparam int LIMIT = 4;
   localparam int OCCUPANCY_W = $clog2(FIFO_DEPTH + 1);
 
-  logic [$clog2(LANES)-1:0]     pointer;
   logic [LANES-1:0]             from_pointer;
+  logic [LANES-1:0]             from_shifted;
   logic [LANES-1:0]             refused;
   logic [LANES-1:0][BANKS-1:0]  bank_select;
   logic [LANES-1:0][LANES-2:0]  contender;
@@ -37,7 +37,29 @@ module spine_arbiter
 
   // rotating priority
   // The rotation starts again at every half-iteration, so that its length does not depend
-  // on the time since reset.
+  // on the time since reset. Bit i of the thermometer code is set while lane i is at or
+  // after the pointer of the rotation (lane >= pointer). It is a register of its own,
+  // shifted by one lane a cycle and full again after the last lane, so that no compare
+  // of a binary pointer fans out into every lane's rank.
+  assign from_shifted = {from_pointer[LANES-2:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      from_pointer <= '1;
+    end
+    else if (from_shifted == '0) begin
+      from_pointer <= '1;
+    end
+    else begin
+      from_pointer <= from_shifted;
+    end
+  end
+
+  // The binary pointer that the code stands for, kept for the assertion only: judged
+  // after a reset has been seen; neither register has a load in the netlist.
+  logic [$clog2(LANES)-1:0] pointer = '0;
+  logic                     pointer_reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       pointer <= '0;
@@ -47,8 +69,16 @@ module spine_arbiter
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_order
-    assign from_pointer[lane] = (lane >= pointer);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pointer_reset_seen <= 1'b1;
+    end
+    else if (pointer_reset_seen) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (from_pointer[lane] == (lane >= pointer))
+          else $error("rotation code differs from the rotation pointer");
+      end
+    end
   end
 
   // lanes refused in the last cycle go first
