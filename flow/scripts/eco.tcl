@@ -5,14 +5,73 @@ source flow/scripts/common.tcl
 
 set block [ord::get_db_block]
 
-# Parasitics of a routed database, from a session of its own, read for both corners
-proc extract_and_read {odb spef} {
+# Parasitics of a routed database, from a session of its own, read for both corners.
+# With estimate 1 every net is first estimated from the placement, and the extracted
+# parasitics then replace the estimates of the nets that they hold. A net that a repair
+# makes or changes afterwards is estimated again, so the repairs see the wire of a new
+# net; with the extraction alone a new net had no wire until the route, and three
+# broadcast pins behind buffers of the slew repair came out at up to 0.344 ns (sign-off
+# of the top on the RTL of 2a8731b). Unchanged nets keep their extracted parasitics.
+proc extract_and_read {odb spef {estimate 0}} {
   set ::env(FLOW_IN) $odb
   set ::env(FLOW_SPEF) $spef
   exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract_spef.tcl \
     > $::build/logs/[file rootname [file tail $spef]]_extract.log 2>@ stderr
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+}
+
+# Liberty capacitance of an instance pin (fF), from its cell's view
+proc pin_capacitance {pin} {
+  set pin [get_pins $pin]
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  set lib_pin [lindex [get_lib_pins */$ref/[get_property $pin lib_pin_name]] 0]
+  if {$lib_pin eq ""} {
+    error "pin_capacitance: no Liberty pin for [get_full_name $pin] ($ref)"
+  }
+  return [get_property $lib_pin capacitance]
+}
+
+# Delay cells of this stage whose loads' pins weigh more than limit (fF) get a buffer at
+# those loads, which then drives them. An HB1 at a partition's llr_in[55] (16.1 fF in the
+# partition's view) drove it at 0.377 ns against the 0.32 ns limit (sign-off of the top
+# on the RTL of 2a8731b).
+proc buffer_heavy_pads {limit} {
+  set cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set prefix holdpad_[file rootname [file tail $::env(FLOW_OUT)]]_
+  set buffered 0
+  foreach pad [get_cells -quiet $prefix*] {
+    set output [get_pins -of_objects $pad -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set weight 0.0
+    foreach load $loads {
+      set weight [expr {$weight + [pin_capacitance $load]}]
+    }
+    if {$weight <= $limit || ![llength $loads]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [lindex $loads 0]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set name [get_full_name $pad]_drive
+    set load_names {}
+    foreach load $loads {
+      lappend load_names [get_full_name $load]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $load_names -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+  }
+  puts "delay cells buffered at loads over $limit fF: $buffered"
+  return $buffered
 }
 
 # Each net's connections, with the master, location and orientation of each instance
@@ -232,7 +291,7 @@ set flow_in $::env(FLOW_IN)
 set slew_margin [expr {$level eq "top" ? 30 : 20}]
 set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
 set changed_total 0
-extract_and_read $flow_in $build/eco_0.spef
+extract_and_read $flow_in $build/eco_0.spef [expr {$level eq "top"}]
 report_stage_timing route
 
 # One round. A second round in the same session stopped in the resizer (RSZ-0074, a
@@ -287,6 +346,14 @@ for {set round 1} {$round <= 1} {incr round} {
   # resizer's placement of its signed-off pass.
   unset_dont_use HB1xp67_ASAP7_75t_R
   pad_hold_endpoints 15 40 none [expr {$level eq "top"}]
+  # At the top, delay cells at heavy partition pins get a driver, and the slew repair
+  # runs again over the nets that the setup repair and the delay cells made, which it
+  # sees by their estimates (see extract_and_read).
+  if {$level eq "top"} {
+    set_dont_use HB1xp67_ASAP7_75t_R
+    buffer_heavy_pads 6.0
+    repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
+  }
 
   # Legalize the new and resized cells only. Every other cell is locked, so that no
   # routed neighbour moves.
