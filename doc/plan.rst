@@ -930,6 +930,18 @@ test, and is added to the table below with it.
        72.2 ps after the detailed route, with its worst paths from the
        pointer's four bits through the compares of all sixteen lanes into the
        ranks, the grants and the bank room and occupancy registers.
+   * - The packet decoder's commit reads the half-iteration's activity and
+       ``idle_last`` only; the busy flags of the preprocessing unit, the
+       reload unit and the MBIST sequencer reach only ``idle_last``. None of
+       the three becomes busy without a start from the decoder, which gives
+       none while it waits, so once the block looked idle they stay idle. An
+       RTL assertion holds the three flags low wherever the commit reads
+       ``idle_last``.
+     - Report: the top's route on the RTL of ``4fa3583``
+       (``runs/top_thermometer.rst``) missed by 15.1 ps and its ECO by 15.8 ps
+       from the preprocessing unit's ``busy`` register through the commit into
+       ``prm_valid[3]``; the sign-off on the RTL of ``2a8731b`` missed by
+       3.4 ps on the same cone from the MBIST sequencer's state.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

@@ -295,9 +295,23 @@ module cfg_decoder
     end
   end
 
+  // The preprocessing unit, the reload unit and the MBIST sequencer become busy only on a
+  // start from this decoder, which it never gives while it waits for the block to go idle.
+  // Once the block looked idle in a waiting cycle, they are still idle in the next, so the
+  // commit reads only the half-iteration's activity besides idle_last, and their busy
+  // flags, registered at the strip's far ends, reach only idle_last (the top's routes on
+  // the RTL of 2a8731b and 4fa3583 missed from them through the commit into prm_valid).
+  // An RTL assertion holds the flags low wherever the commit reads idle_last.
   assign half_active = configured & (start_taken | half_running_local);
   assign block_idle = ~half_active & ~preproc_busy & ~reload_busy & ~mbist_busy;
-  assign commit = (state == WAIT_IDLE) & block_idle & idle_last;
+  assign commit = (state == WAIT_IDLE) & ~half_active & idle_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && (state == WAIT_IDLE) && idle_last) begin
+      assert (!preproc_busy && !reload_busy && !mbist_busy)
+        else $error("a unit is busy in a waiting cycle after the block looked idle");
+    end
+  end
 
   // ready
   // Ready falls in the cycle after a last word is taken, so nothing of the next packet is
