@@ -289,6 +289,39 @@ proc router_violations {report} {
   return $count
 }
 
+# Destroys the wires of each signal net that a violation of the router's report names,
+# and returns how many
+proc destroy_violating_wires {block report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {[lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO route: the report names net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
@@ -422,11 +455,18 @@ for {set round 1} {$round <= 1} {incr round} {
   file delete -force $reports/eco_drc.rpt
   route_with_access_retries $block $route_options 4
 
-  # A route that ends with violations gets at most two more passes of the router on the
-  # routed database: the top on the RTL of 93e6cc5 was left with 97 after its retry.
+  # A route that ends with violations gets at most two repair passes. Each destroys the
+  # wires of every net that a violation names, changed by the ECO or not, and routes
+  # them again from their guides. Passes of the router over the routed database alone
+  # left 97 violations on the top of 93e6cc5, 403 on that of 43477c6 and 128 in the
+  # spine on that of 4fa3583; on the last, one pass of this kind cleared all 128
+  # (109 nets, a scratch run on its ECO database).
   for {set pass 1} {$pass <= 2 && [router_violations $reports/eco_drc.rpt] > 0} {incr pass} {
-    puts "ECO route: [router_violations $reports/eco_drc.rpt] violations, repair pass $pass"
     file copy -force $reports/eco_drc.rpt $reports/eco_drc_before_pass_$pass.rpt
+    set cleared [destroy_violating_wires $block $reports/eco_drc.rpt]
+    puts "ECO route: [router_violations $reports/eco_drc.rpt] violations, repair pass $pass,\
+      wires of $cleared nets destroyed"
+    file delete -force $reports/eco_drc.rpt
     tee -file $::env(FLOW_BUILD)/eco_repair_$pass.log [list detailed_route {*}$route_options]
   }
   write_db $::env(FLOW_OUT)
