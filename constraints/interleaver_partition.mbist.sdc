@@ -32,12 +32,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 set outside [at_mean_arrival clk]
 
 # south edge, lane ports behind the top's port buffers
-set lane_inputs [get_ports {lane_wr_valid* lane_wr_value* lane_rd_en* lane_rd_offset* lane_start lane_dir lane_block}]
+set lane_inputs [get_ports {lane_wr_valid* lane_wr_value* lane_rd_en* lane_rd_offset*}]
 set lane_outputs [get_ports {lane_wr_ready* lane_rd_data* lane_rd_valid*}]
 set_input_delay {*}$outside -max 450 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 450 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
+# The shared lane controls reach all four partitions from one top port at the middle
+# of the south edge, so the top keeps 150 ps for their buffer tree, and at least 30 ps
+# of that tree at the fast corner counts for hold.
+set lane_controls [get_ports {lane_start lane_dir lane_block}]
+set_input_delay {*}$outside -max 550 $lane_controls
+set_input_delay {*}$outside -min 30 $lane_controls
 
 # LLR pass-through, north in and south out
 set_input_delay {*}$outside -max 550 [get_ports llr_in*]

@@ -28,12 +28,20 @@ extraction):
      - min (ps)
      - inside (ps)
      - top path it covers
-   * - ``lane_wr_*``, ``lane_rd_*``, ``lane_start``, ``lane_dir``, ``lane_block``
+   * - ``lane_wr_*``, ``lane_rd_*``
      - south
      - 450
      - 0
      - 520
      - lane budget of 400 ps, plus the top's port buffer in the band under the partitions (50 ps)
+   * - ``lane_start``, ``lane_dir``, ``lane_block``
+     - south
+     - 550
+     - 30
+     - 420
+     - lane budget of 400 ps, plus a buffer tree from one top port at the middle
+       of the south edge to all four partitions (150 ps); at least 30 ps of it
+       at the fast corner
    * - ``llr_in``
      - north
      - 550
@@ -89,9 +97,20 @@ extraction):
 
 The max column is the input or output delay for setup, which the top may use,
 and the inside column what is left to the partition after the 30 ps setup
-uncertainty. The min column is the delay for hold. It is 0 ps throughout, so
-the partition must hold a port's data against an outside path that takes no
-time after the mean clock arrival.
+uncertainty. The min column is the delay for hold. It is 0 ps except on the
+shared lane controls, so the partition must hold a port's data against an
+outside path that takes no time after the mean clock arrival.
+
+The shared lane controls ``lane_start``, ``lane_dir`` and ``lane_block`` each
+enter the top at one pin at the middle of the south edge and fan out to all
+four partitions. On the routed top of ``runs/top_bus_rest.rst`` that tree took
+up to 124 ps at the slow corner against the 50 ps of the other lane ports, and
+at least 34.3 ps at the fast corner (to partition 2). With a min of 0 ps the
+partition put two HB4 delay cells (about 220 ps at the slow corner) before each
+of their input registers, and flat timing across both levels then missed by
+12.9 ps on ``lane_dir`` into partition 3. The top now keeps 150 ps for the tree,
+and the partition counts 30 ps of it for hold; the top's own hold check at the
+partition pins, against the partition's fast view, holds the top to that.
 
 The scan ports keep their shift budget in every mode. At 1.0 GHz they get a
 multicycle of ten periods, because an SI pin is never captured while

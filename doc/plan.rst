@@ -930,6 +930,15 @@ test, and is added to the table below with it.
        72.2 ps after the detailed route, with its worst paths from the
        pointer's four bits through the compares of all sixteen lanes into the
        ranks, the grants and the bank room and occupancy registers.
+   * - The partition's input budget on ``lane_start``, ``lane_dir`` and
+       ``lane_block`` is 550 ps (420 ps inside) with a min of 30 ps, in place
+       of 450 ps and 0 ps.
+     - Report: flat timing across both levels on the top of
+       ``runs/top_bus_rest.rst`` missed by 12.9 ps from ``lane_dir`` into
+       partition 3: the top's tree from the middle of the south edge took
+       124 ps against the 50 ps between the budgets, and the partition's two
+       HB4 delay cells, put there for a min of 0 ps, took about 220 ps. The
+       top's tree gave at least 34.3 ps at the fast corner.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

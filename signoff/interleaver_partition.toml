@@ -37,6 +37,18 @@ input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
+name = "lane_start"
+input_ns = [0.030, 0.550]
+
+[[timing.port]]
+name = "lane_dir"
+input_ns = [0.030, 0.550]
+
+[[timing.port]]
+name = "lane_block"
+input_ns = [0.030, 0.550]
+
+[[timing.port]]
 name = "bcast*"
 input_ns = [0.0, 0.620]
 
