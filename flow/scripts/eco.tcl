@@ -5,21 +5,27 @@ source flow/scripts/common.tcl
 
 set block [ord::get_db_block]
 
-# Parasitics of a routed database, from a session of its own, read for both corners.
-# With estimate 1 every net is first estimated from the placement, and the extracted
-# parasitics then replace the estimates of the nets that they hold. A net that a repair
-# makes or changes afterwards is estimated again, so the repairs see the wire of a new
-# net; with the extraction alone a new net had no wire until the route, and three
-# broadcast pins behind buffers of the slew repair came out at up to 0.344 ns (sign-off
-# of the top on the RTL of 2a8731b). Unchanged nets keep their extracted parasitics.
-proc extract_and_read {odb spef {estimate 0}} {
+# Parasitics of a routed database, from a session of its own, read for both corners
+proc extract_and_read {odb spef} {
   set ::env(FLOW_IN) $odb
   set ::env(FLOW_SPEF) $spef
   exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract_spef.tcl \
     > $::build/logs/[file rootname [file tail $spef]]_extract.log 2>@ stderr
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Every net estimated from the placement, then the extracted parasitics read over the
+# estimates of the nets that they hold. A net that a repair makes or changes afterwards
+# is estimated again, so the repairs see the wire of a new net; with the extraction
+# alone a new net had no wire until the route, and three broadcast pins behind buffers
+# of the slew repair came out at up to 0.344 ns (sign-off of the top on the RTL of
+# 2a8731b). Unchanged nets keep their extracted parasitics. From here on a cell change
+# made outside the resizer (a master swap) leaves the estimator with nets to update,
+# and the next repair then stops (EST-0104), so such changes come before this or
+# after the last repair.
+proc estimate_beside_extraction {spef} {
+  estimate_parasitics -placement
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -291,7 +297,7 @@ set flow_in $::env(FLOW_IN)
 set slew_margin [expr {$level eq "top" ? 30 : 20}]
 set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
 set changed_total 0
-extract_and_read $flow_in $build/eco_0.spef [expr {$level eq "top"}]
+extract_and_read $flow_in $build/eco_0.spef
 report_stage_timing route
 
 # One round. A second round in the same session stopped in the resizer (RSZ-0074, a
@@ -323,6 +329,9 @@ for {set round 1} {$round <= 1} {incr round} {
   # those that miss: the reroute of a changed neighbour took broadcast inputs behind an
   # HB4 from about +15 ps to -39.5 ps (seventh pass).
   shrink_hold_buffers 40 5
+  if {$level eq "top"} {
+    estimate_beside_extraction $build/eco_0.spef
+  }
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
   # Setup keeps 20 ps: with 10 ps, a broadcast net re-buffered here to the four banks'
@@ -333,8 +342,10 @@ for {set round 1} {$round <= 1} {incr round} {
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 \
     -max_utilization [expr {[max_utilization] + 5}] {*}$setup_options
   # The setup repair leaves hold buffers alone, so the paths that it could not close get
-  # the step-down again.
-  shrink_hold_buffers 10 5
+  # the step-down again (at the top after the last repair, see estimate_beside_extraction).
+  if {$level ne "top"} {
+    shrink_hold_buffers 10 5
+  }
 
   # Hold is repaired with delay cells at the endpoints only, to 15 ps and where setup
   # keeps 40 ps. A new net has no parasitics until the route, so the estimate sees a
@@ -353,6 +364,7 @@ for {set round 1} {$round <= 1} {incr round} {
     set_dont_use HB1xp67_ASAP7_75t_R
     buffer_heavy_pads 6.0
     repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
+    shrink_hold_buffers 10 5
   }
 
   # Legalize the new and resized cells only. Every other cell is locked, so that no
