@@ -378,11 +378,13 @@ for {set round 1} {$round <= 1} {incr round} {
       lappend locked $inst
     }
   }
-  # At the top the new and resized cells keep a site clear on each side: cells legalized
-  # against routed spine registers took their pins' access (DRT-1231 at SI, SE and D pins
-  # that the ECO had not touched), and the retried route did not converge.
+  # The new and resized cells keep a site clear on each side: cells legalized against
+  # routed registers took their pins' access (DRT-1231 at SI, SE and D pins that the ECO
+  # had not touched), and the retried route did not converge: 403 violations on the top
+  # of runs/top_busy_register.rst, and 125 on the partition built with the lane control
+  # budgets of 464e6ef, at g_bank[2].u_xbar/slot_entry[6]_reg/SI.
   set padded {}
-  if {$level eq "top"} {
+  if {1} {
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
         lappend padded [$inst getName]
