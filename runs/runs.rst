@@ -498,3 +498,23 @@ utilization. The record of each run is in the file named in the first column.
      - 403 router violations
      - 24,632 cells at synthesis
      - ``43477c6``
+   * - ``top_thermometer`` (RTL of ``4fa3583``)
+     - top
+     - GDS; not taken to sign-off (128 router violations in the spine after the ECO; a scratch repair pass of ``b720eaf`` on its database: 0)
+     - -15.8
+     - -29.8
+     - -18.2
+     - 0
+     - 128 router violations
+     - 24,491 cells at synthesis, 39,396 after the ECO, 74.4%
+     - ``2708a2a``
+   * - ``partition_lane_budgets``
+     - partition
+     - GDS and views; first ECO 125 router violations, with padding 0
+     - +0.8
+     - 0
+     - -1.7
+     - 0
+     - 0 router violations
+     - 61,790 cells after the ECO, 53.6%
+     - ``14ab806``
