@@ -24,12 +24,26 @@ name = "shift"
 sdc = ["constraints/interleaver_partition.shift.sdc"]
 
 # port budgets, derived in the budgets document from the top's floorplan
+# An entry after "*" can only tighten it, so "*" allows the 30 ps min of the shared lane
+# controls, and every other input's entry holds its min to 0.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.450]
+input_ns = [0.030, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "lane_wr_*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "lane_rd_*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "grant*"
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "llr_*"
