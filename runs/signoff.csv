@@ -3,19 +3,19 @@ interleaver_partition,bench_hspa_half_cycles,342
 interleaver_partition,bench_lte_half_cycles,396
 interleaver_partition,bench_mbist_cycles,3677
 interleaver_partition,bench_read_latency_cycles,3
-interleaver_partition,cell_area_um2,7923.46
+interleaver_partition,cell_area_um2,7922.07
 interleaver_partition,core_area_um2,19707.5
 interleaver_partition,die_area_um2,20331.8
 interleaver_partition,excepted_endpoints,128
 interleaver_partition,exceptions,16
-interleaver_partition,hold_slack_ns,0.000805
+interleaver_partition,hold_slack_ns,0.002697
 interleaver_partition,multicycles,19
 interleaver_partition,period_ns,1
-interleaver_partition,power_mw,65.5026
-interleaver_partition,setup_slack_ns,0.009123
+interleaver_partition,power_mw,65.5031
+interleaver_partition,setup_slack_ns,0.00634
 interleaver_partition,synth_cells,52801
 interleaver_partition,timed_endpoints,41000
-interleaver_partition,wire_length_um,412656
+interleaver_partition,wire_length_um,412985
 interleaver_top,bench_hspa_half_cycles,342
 interleaver_top,bench_lte_half_cycles,396
 interleaver_top,bench_mbist_cycles,3677
