@@ -10,6 +10,24 @@ if {![regexp {overflow_gcells (\d+)} [read $channel] -> overflow] || $overflow >
   error "global route of $::env(FLOW_IN) overflows, or its report is missing"
 }
 close $channel
+# Signal and clock nets left with a driver and no load are destroyed, with their stale
+# guides; their cells stay. A clock leaf buffer of the top whose registers the tree stage
+# moved to other leaves kept such a net, and the router stopped on its output pin
+# (DRT-0222, the top on the RTL of e0faf77). The partition's routes of record kept such
+# nets (clock leaves, about ten), and its router routed past them, so it keeps them.
+set block [ord::get_db_block]
+set dangling {}
+foreach net [$block getNets] {
+  if {$level ne "top" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    lappend dangling [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "nets with a driver and no load, destroyed: [llength $dangling] $dangling"
+
 set route_options [list -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
 detailed_route {*}$route_options
 
