@@ -58,4 +58,5 @@ register in place of two: from ``lane_dir`` to ``dir_in_reg`` the path is the
 pin, ``hold10048`` (HB4, 105.5 ps at SS) and ``input391`` (BUFx2, 37.2 ps),
 with 191.5 ps of setup slack in the partition alone.
 
-The sign-off of this partition is ``runs/signoff_lane_budgets.rst``.
+The sign-off of this partition is ``runs/signoff_lane_budgets.rst``. The layout
+picture of its final database is ``runs/partition_lane_budgets.png``.

@@ -10,9 +10,9 @@ merging write buffers and four 128x64 bank SRAMs each) under a top strip with
 the packet decoder, the HSPA+ preprocessing unit, the write broadcast spine and
 the MBIST sequencer. 34 SRAMs in all.
 
-![Routed partition](runs/partition_seventh.png)
+![Routed partition](runs/partition_lane_budgets.png)
 
-The routed partition of record (seventh pass, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top routed on it (strip on the north, four partitions below) is in [runs/top_layers.png](runs/top_layers.png).
+The routed partition of record (`runs/partition_lane_budgets.rst`, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top routed on it (strip on the north, four partitions below) is in [runs/top_layers.png](runs/top_layers.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -21,7 +21,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at `961dd36` (doc/plan.rst,
+The design is **not signed off**: the partition is (SIGNOFF PASS), the top is
+not. The RTL was frozen at `961dd36` (doc/plan.rst,
 RTL freeze). Changes after freeze, each with the report or test that called for
 it in the plan's table: the MBIST mask passes (`d777509`); the crossbar slot
 register, the per-bank match bits, the registered start enable and the packed
@@ -30,12 +31,15 @@ the spine queues from registers (`24b21fd`); sixteen scan chains a partition
 (`6751173`); the bank's read offset and the decoder's word register loading
 every cycle (`8936a56`, `b02317e`); the decoder's copy of `half_running` and
 the registered bank room (`93e6cc5`); the parameter bus at rest between
-writes, the registered status index and queue head valid (`2a8731b`); and the
-registered MBIST busy flag (`43477c6`). The partition of record is the seventh
-pass (`runs/partition_seventh.rst`): the fourth pass's placement and tree,
-with an M5 strap pair at every row end far from the grid and the ECO stage of
-`ee935a8`. Its sign-off run ends **SIGNOFF PASS** with 28 checks passing
-(`runs/signoff_seventh.rst`): setup +9.1 ps, hold +0.8 ps, static drop 0.50%.
+writes, the registered status index and queue head valid (`2a8731b`); the
+registered MBIST busy flag (`43477c6`); the arbiter's rotation as a registered
+thermometer code (`4fa3583`); and a decoder commit that no longer reads the
+units' busy flags (`e0faf77`). The partition's input budgets on the shared lane
+controls changed to 550 ps with a 30 ps min (`464e6ef`, plan and
+`doc/budgets.rst`). The partition of record is now the one built with those
+budgets (`runs/partition_lane_budgets.rst`); its sign-off run on `21ac9e9`
+ends **SIGNOFF PASS** with 28 checks passing (`runs/signoff_lane_budgets.rst`):
+setup +6.3 ps, hold +2.7 ps, static drop 0.50%.
 The top, routed on that partition's views, is not signed off (see the table
 and the open items).
 The table gives each target against the measured figure, with the run that
@@ -51,7 +55,7 @@ gave it.
 | bench coverage | 90% lines and branches | passes at both levels | `signoff --only coverage`, `b02317e` (top), `runs/signoff_fourth.rst` (partition) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, partition 27 of 30 and 19 of 20 | `signoff --only mutants`, bench of `176a4b3` (`doc/test.rst`) |
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | +17.5 ps | `runs/partition_fourth.rst`, `b02317e` |
-| partition routed, extracted, sign-off | 0 ps setup and hold | setup +9.1 ps, hold +0.8 ps (every mode and corner) | `runs/signoff_seventh.rst`, `7ebfcee` |
+| partition routed, extracted, sign-off | 0 ps setup and hold | setup +6.3 ps, hold +2.7 ps (every mode and corner) | `runs/signoff_lane_budgets.rst`, `21ac9e9` |
 | top, global route on the routed partition's views | 0 ps setup and hold | -30.8 ps setup, +8.8 ps hold (tree stage +9.8 ps, +14.9 ps) | `runs/top_layers.rst`, `7ebfcee` |
 | top routed, extracted, sign-off | 0 ps setup and hold | of record: -24.7 ps setup (21 of 7,774 endpoints, 115.6 ps in all), hold passes; since, on the RTL of `2a8731b`: -3.4 ps on 1 of 7,947 endpoints, hold +14.9 ps (not recorded) | `runs/signoff_seventh_top.rst`, `7ebfcee`; `runs/top_bus_rest.rst`, `6776b04` |
 | flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -12.9 ps setup at SS, at the boundary (`lane_dir` into partition 3 behind two of its hold buffers), hold +4.0 ps; shift passes | `checks/flat_timing.py` on the seventh pass and the top of `runs/top_bus_rest.rst` |
@@ -61,11 +65,11 @@ gave it.
 | partition outline | about 3:2 at 54%, die at most 20,400 um2 | 116.208 x 174.96 um, 20,332 um2, 53.6% routed | `checks/layout_figures.py` on the seventh pass, `runs/signoff_seventh.rst` |
 | channels between partitions | at most 12 um | 9.936 um | `runs/top_route.rst` |
 | SLVT share | at most 28% | partition 2.7% (seventh pass); top 5.2% | `checks/vt_share.py` |
-| register insertion at SS | measured | partition 245.3 to 395.5 ps, mean 303.6 ps (seventh pass); top 439.2 to 544.6 ps, mean 485.5 ps | `checks/layout_figures.py` |
-| port-register skew | 50 ps | partition 30.6 ps, top 46.3 ps at SS (clocks check passes at both levels) | `runs/signoff_seventh.rst`, `runs/signoff_seventh_top.rst` |
-| static IR drop | 3% a rail, 1% partition and 2% top | partition 0.50% VDD, 0.44% VSS at 65.5 mW; top 1.48% at 279.5 mW | `runs/signoff_seventh.rst`, `runs/signoff_seventh_top.rst` |
-| DRC, LVS, routing, grid | as locked | pass at both levels (seventh pass and the top routed on it) | `runs/signoff_seventh.rst`, `runs/signoff_seventh_top.rst` |
-| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 29 checks (again on `f8b71cc`, the figures of record); top SIGNOFF OPEN, 27 checks pass, slack and electrical open; each miss is in `signoff/pending` | `runs/signoff_seventh.rst`, `runs/signoff_seventh_top.rst`, `runs/top_bus_rest.rst` |
+| register insertion at SS | measured | partition mean 303.9 ps (`runs/signoff_lane_budgets.rst`; 245.3 to 395.5 ps, mean 303.6 ps on the seventh pass); top 439.2 to 544.6 ps, mean 485.5 ps | `checks/layout_figures.py` |
+| port-register skew | 50 ps | partition 30.2 ps, top 46.3 ps at SS (clocks check passes at both levels) | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst` |
+| static IR drop | 3% a rail, 1% partition and 2% top | partition 0.50% VDD, 0.43% VSS at 65.5 mW; top 1.48% at 279.5 mW | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst` |
+| DRC, LVS, routing, grid | as locked | pass at both levels (the partition of record; the top of the seventh pass) | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst` |
+| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record); top SIGNOFF OPEN on the seventh pass, 27 checks pass, slack and electrical open; no top on the current RTL has been signed off; each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst`, `runs/top_commit_idle.rst` |
 
 ## Tools
 
@@ -98,54 +102,48 @@ What is open, in the order it will be worked:
 
 - **Top timing** (the top's slack check). The top of record in
   `runs/signoff.csv` is still the one of `runs/signoff_seventh_top.rst`
-  (-24.7 ps on 21 endpoints). Since then the RTL moved the commit's inputs
-  and fan-out onto registers (`93e6cc5`, `2a8731b`, `43477c6`, plan, changes
-  after freeze). The top on `2a8731b` (`runs/top_bus_rest.rst`) signed off at
-  -3.4 ps on one endpoint of 7,947 (MBIST state decode, commit, `prm_valid[3]`),
-  hold +14.9 ps, not recorded since `43477c6` then changed the RTL under it.
-  `43477c6` registers that busy flag, but its top
-  (`runs/top_busy_register.rst`) placed the spine arbiter's rotation cone
-  (the pointer register through the rank compares into the grants and
-  occupancy) much worse: -72.2 ps on its route against -23.9 ps, for a netlist that
-  differs by one register and four cells. That cone is the next RTL item, so that the
-  result does not hang on the placement: the rotation as a registered
-  thermometer code rather than a compare of a binary pointer.
-- **Top slew** (the top's electrical check). Seven pins at up to 0.377 ns
-  against 0.32 ns at SS on the top of `runs/top_bus_rest.rst`, with two causes
-  read from the database. The ECO's HB1 hold delay cells drive two partition
-  pins (`llr_in[55]`) whose Liberty capacitance is 16.1 fF, and the ECO checks
-  no slew after it places them. The ECO's slew repair split three broadcast
-  nets, and the new nets had no parasitics until their route, so it could not
-  see a 142 um wire behind its new buffer. Neither is fixed yet.
-- **ECO stage.** Its repairs are judged on estimates for the nets they create,
-  which have no parasitics until the route (see the slew item). Hold is
-  repaired only with delay cells beside the endpoints, and the top's setup
-  repair clones no gates (`runs/partition_seventh.rst`). The detailed route
-  can stop with DRT-1231 on a spine register's pin that the ECO did not touch
-  (`bcast[149]_reg/SE`, `half_running_reg/SI`, `bcast[120]_reg/D`); the ECO
-  then destroys the wires on that instance and routes again, at most four
-  times, and a route that still ends with violations gets up to two repair
-  passes (`6776b04`). On the top of `runs/top_busy_register.rst` that left
-  403 violations, which the repair passes did not reduce. The same ECO with a
-  site of padding around every new or resized top cell routed clean on its
-  first try (-47.3 ps against -38.8 ps without it), and the ECO now pads at
-  the top; that is one trial, not a proof that every stop is cured. The top of
-  `runs/top_bus_rest.rst` routed clean on its first try without padding.
+  (-24.7 ps on 21 endpoints). The RTL since moved the commit's inputs and
+  fan-out onto registers (`93e6cc5`, `2a8731b`, `43477c6`), made the arbiter's
+  rotation a registered thermometer code (`4fa3583`) and took the units' busy
+  flags out of the decoder's commit (`e0faf77`). Tops on those netlists come
+  out differently from one placement to the next: after their ECO, -3.4 ps on
+  `2a8731b` (`runs/top_bus_rest.rst`, signed off but not recorded), -38.8 ps on
+  `43477c6`, -15.8 ps with a hold miss of 18.2 ps on `4fa3583`
+  (`runs/top_thermometer.rst`), and on `e0faf77` -37.1 ps setup and -27.3 ps
+  hold after the route (`runs/top_commit_idle.rst`). The worst paths now run
+  from the spine queues' entries and the arbiter's `refused` bits through the
+  ranks into the grants, counts and occupancy, and hold misses from
+  `cfg_out_ready` into the status builder, whose registers sit up to 60 ps
+  after the mean at FF where the ECO refuses delay cells for setup. No top on
+  the current RTL has been signed off.
+- **Top slew** (the top's electrical check). Seven pins at up to 0.377 ns on
+  the top of `runs/top_bus_rest.rst`. The ECO now estimates the nets that its
+  repairs make beside the extracted ones, drives heavy partition pins behind
+  its delay cells and repairs slew again after them (`9301ae3`, `2708a2a`).
+  Repeated on that run's routed database, the functional SDC then left only
+  the top ports `scan_out[45]` and `scan_out[49]` over the limit
+  (`runs/top_thermometer.rst`); not yet confirmed by a sign-off run.
+- **ECO stage.** New and resized cells keep a site of padding at both levels
+  (DRT-1231 stops without it, at the top and at the partition), and a route
+  that ends with violations gets repair passes that reroute every net the
+  violations name (`b720eaf`; one such pass cleared 128 violations in a scratch
+  run). The cause of DRT-1231 is not proved. Hold is repaired only with delay
+  cells beside the endpoints, and only where setup keeps 40 ps.
+- **Route stage.** At the top, nets left with a driver and no load are
+  destroyed before the route (`ea8fc58`): 22 clock leaf nets of the top's tree
+  stopped the router (DRT-0222).
 - **Write broadcast.** The partitions' views carry a 320 ps input slew limit
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
   built.
-- **Flat timing.** Run in func, mbist and shift at SS and FF with both levels'
-  extracted parasitics on the top of `runs/top_bus_rest.rst`: it fails on
-  setup only, -12.9 ps, at the boundary. The shared lane controls `lane_dir`
-  and `lane_block` leave their buffer at the middle of the south edge and take
-  124 ps to partition 3's pins, against the 50 ps between the top's and the
-  partition's input budgets (400 and 450 ps), and inside the partition two HB4
-  hold buffers (296 ps) stand before each register, since its minimum input
-  budget is 0. The top's sign-off, which reads the partition's Liberty view,
-  passes these paths. Hold passes in every mode (+4.0 ps). The fix needs a
-  partition build: a minimum input budget for these pins that counts the
-  top's buffers, so that the hold buffers go.
+- **Flat timing.** On the top of `runs/top_bus_rest.rst` and the seventh
+  pass it failed on setup only, -12.9 ps, at the boundary: the shared lane
+  controls took 124 ps from the middle of the south edge to partition 3,
+  against the 50 ps between the budgets, and then two HB4 hold buffers inside
+  the partition, put there for a minimum input budget of 0. The partition of
+  record now has a 550 ps budget with a 30 ps min on those pins and one HB4 in
+  place of two (`runs/partition_lane_budgets.rst`). Flat timing has not been
+  run on it, since no top routed on its views has finished its ECO.
 - **Hand-off views, MBIST and scan results.** `make handoff` ran on the final
   databases of the seventh pass and of the top routed on it (manifest in
   `doc/handoff_manifest.txt`, pin lists in `doc/pins/`); the gate-level MBIST
