@@ -518,3 +518,23 @@ utilization. The record of each run is in the file named in the first column.
      - 0 router violations
      - 61,790 cells after the ECO, 53.6%
      - ``14ab806``
+   * - ``signoff_lane_budgets``
+     - partition
+     - sign-off: SIGNOFF PASS, 28 checks (first run on ``5fbe110``: sdc failed on the port entries)
+     - +6.3
+     - 0
+     - +2.7
+     - 0
+     - drc pass
+     - 58,010 placed cells, 53.6%
+     - ``21ac9e9``
+   * - ``top_commit_idle`` (RTL of ``e0faf77``)
+     - top
+     - GDS; not taken to sign-off (first route stopped with DRT-0222, fixed by ``ea8fc58``)
+     - -19.5
+     - -342
+     - -31.7
+     - 0
+     - 0 router violations
+     - 24,279 cells at synthesis, 74.3%
+     - ``ea8fc58``
