@@ -65,3 +65,48 @@ for ``cfg_out_ready`` at its pin) and the arbiter's cone from the queue
 entries and ``refused`` into the bank room, now the worst setup class on
 every top since ``4fa3583``.
 The routed top (layout picture runs/top_commit_idle.png: the strip on the north, the four partitions below).
+
+Flat timing
+-----------
+
+``make check-flat`` (``checks/flat_timing.py --level top``) on this top and the
+partition of record, with both levels' extracted parasitics: FAIL, worst setup
+-19.5 ps and worst hold -34.2 ps, in func and mbist; shift passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - boundary setup
+     - boundary hold
+   * - func and mbist, SS
+     - -19.5
+     - +33.8
+     - -15.3
+     - +64.0
+   * - func and mbist, FF
+     - +224.8
+     - -34.2
+     - +224.8
+     - -2.1
+   * - shift, SS
+     - +5,022.4
+     - +42.1
+     - +5,022.4
+     - +81.4
+   * - shift, FF
+     - +5,375.2
+     - +4.5
+     - +5,375.2
+     - +27.7
+
+The shared lane controls that missed before now pass: ``lane_dir`` into
+partition 3's ``dir_in_reg`` has +0.6 ps, with one HB4 inside the partition.
+The top's own hold repair put an HB4 (106.8 ps at SS) at the ``lane_dir`` port,
+so the delay moved across the boundary rather than going. The boundary's worst
+is now the LLR pass-through: ``llr_in[148]`` into partition 2's
+``llr_out[4]_reg`` (-15.3 ps) behind an HB4 that the top put at its port, and
+``llr_in[163]`` (-6.0 ps). The other misses are the top's own: the arbiter cone
+(-19.5 ps) and ``cfg_out_ready`` into the status builder (-34.2 ps hold).

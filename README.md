@@ -58,7 +58,7 @@ gave it.
 | partition routed, extracted, sign-off | 0 ps setup and hold | setup +6.3 ps, hold +2.7 ps (every mode and corner) | `runs/signoff_lane_budgets.rst`, `21ac9e9` |
 | top, global route on the routed partition's views | 0 ps setup and hold | -30.8 ps setup, +8.8 ps hold (tree stage +9.8 ps, +14.9 ps) | `runs/top_layers.rst`, `7ebfcee` |
 | top routed, extracted, sign-off | 0 ps setup and hold | of record: -24.7 ps setup (21 of 7,774 endpoints, 115.6 ps in all), hold passes; since, on the RTL of `2a8731b`: -3.4 ps on 1 of 7,947 endpoints, hold +14.9 ps (not recorded) | `runs/signoff_seventh_top.rst`, `7ebfcee`; `runs/top_bus_rest.rst`, `6776b04` |
-| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -12.9 ps setup at SS, at the boundary (`lane_dir` into partition 3 behind two of its hold buffers), hold +4.0 ps; shift passes | `checks/flat_timing.py` on the seventh pass and the top of `runs/top_bus_rest.rst` |
+| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -19.5 ps setup (the top's arbiter cone; boundary -15.3 ps on the LLR pass-through), -34.2 ps hold (`cfg_out_ready`); shift passes; the lane controls' boundary miss of -12.9 ps is now +0.6 ps | `checks/flat_timing.py` on the partition of record and the top of `runs/top_commit_idle.rst`, `ea8fc58` |
 | cells per partition (estimate) | about 24,000 | 52,801 synthesized, 58,030 placed (sign-off's count, seventh pass) | `runs/partition_fourth.rst`, `runs/signoff_seventh.rst` |
 | cells at the top (estimate) | about 13,000 | 23,285 synthesized, 28,485 routed cells | `doc/plan.rst` (Cells by unit), `checks/vt_share.py` on the top of `runs/top_layers.rst` |
 | scan chains | at most 400, within 10% | 16 x 388 to 389 per partition, 7 x 374 to 375 at the top; 71 chains shift at their lengths | `checks/scan_report.py`, `checks/scan_shift.py` on the final netlists of the seventh pass and the top on it |
@@ -136,14 +136,15 @@ What is open, in the order it will be worked:
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
   built.
-- **Flat timing.** On the top of `runs/top_bus_rest.rst` and the seventh
-  pass it failed on setup only, -12.9 ps, at the boundary: the shared lane
-  controls took 124 ps from the middle of the south edge to partition 3,
-  against the 50 ps between the budgets, and then two HB4 hold buffers inside
-  the partition, put there for a minimum input budget of 0. The partition of
-  record now has a 550 ps budget with a 30 ps min on those pins and one HB4 in
-  place of two (`runs/partition_lane_budgets.rst`). Flat timing has not been
-  run on it, since no top routed on its views has finished its ECO.
+- **Flat timing.** On the partition of record and the top of
+  `runs/top_commit_idle.rst` it fails in func and mbist: -19.5 ps setup inside
+  the top (the arbiter cone), -15.3 ps at the boundary on the LLR
+  pass-through (`llr_in[148]` into partition 2, behind an HB4 that the top put
+  at its port), and -34.2 ps hold from `cfg_out_ready` into the status
+  builder; shift passes. The shared lane controls, which missed by 12.9 ps
+  before the partition's new budgets, pass by 0.6 ps, but the top's hold
+  repair put an HB4 at the `lane_dir` port, so their delay moved across the
+  boundary rather than going.
 - **Hand-off views, MBIST and scan results.** `make handoff` ran on the final
   databases of the seventh pass and of the top routed on it (manifest in
   `doc/handoff_manifest.txt`, pin lists in `doc/pins/`); the gate-level MBIST
