@@ -89,9 +89,10 @@ since the strip's nets run a few hundred um and M2 and M3 have two to four
 times the resistance of M6 and M7. Flat timing with extracted parasitics
 checks the paths between the levels.
 
-As routed, some of the top's groups still sit off the mean: the spine's queue
-entries, behind their clock gates, about 24 ps late at SS, and the status
-builder's port registers 30 ps late at FF. A stage between the route and the
+On the route of ``runs/top_commit_idle.rst`` some of the top's groups still
+sat off the mean: the spine's queue entries, then behind their clock gates,
+about 24 ps late at SS, and the status builder's port registers 30 ps late at
+FF. A stage between the route and the
 ECO therefore regroups the top's clock. For each register on a failing path it
 takes the clock gate or one of the two tree buffers above it, and tries every
 net of the same tree within 25 um that one of the tree's own buffers drives.
@@ -221,8 +222,8 @@ fewer than four grants in this cycle and the bank's occupancy model stays within
 the FIFO depth. The lanes are ranked in a priority order that rotates by one
 lane per cycle. A granted head leaves the queue, so grants return in address
 order. A queue entry changes only on a request or a grant, and only a valid
-head is granted, so each entry's clock gate opens on a request or a non-empty
-queue and never waits for the grant. The occupancy model of bank b follows the FIFO exactly, only earlier:
+head is granted. The entries load in every cycle and sit on no clock gate, so
+they launch from the same leaves as the arbiter's registers. The occupancy model of bank b follows the FIFO exactly, only earlier:
 ``occ_b <= occ_b + grants_b - (occ_b > 0)``. Every grant counts as a write,
 because the spine cannot know whether the lane will use it. No credits travel
 back.
@@ -963,6 +964,26 @@ test, and is added to the table below with it.
        124 ps against the 50 ps between the budgets, and the partition's two
        HB4 delay cells, put there for a min of 0 ps, took about 220 ps. The
        top's tree gave at least 34.3 ps at the fast corner.
+
+   * - The status builder's output is a port register with a skid register
+       behind it. The builder hands a word over while the skid register is
+       empty, so ``cfg_out_ready`` reaches only the port register's load and
+       the skid's valid bit. The port register loads in every cycle and sits
+       on no clock gate. An RTL assertion holds a word that waits on
+       ``cfg_out_ready`` unchanged on the port.
+     - Report: the top with the clock regrouping stage
+       (``runs/top_regroup.rst``) missed hold by 19.0 ps after its ECO, and
+       its sign-off run (``signoff_regroup_top``) by 8.4 ps, from
+       ``cfg_out_ready`` into the builder's counters and ``cfg_out_data``.
+       Those registers, behind a clock gate enabled from the port, captured it
+       with about 10 ps of setup, so no delay cell could close the hold.
+   * - Each spine reservation queue's entries load in every cycle and sit on
+       no clock gate. The existing assertion still holds every entry to its
+       value outside a request or a valid head.
+     - Report: the same sign-off run missed setup by 12.7 ps on 16 endpoints,
+       from queue 10's entries through the ranks into the arbiter's room and
+       occupancy registers. Behind their gate the entries were launched
+       48.7 ps after the capturing registers' leaf at SS.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

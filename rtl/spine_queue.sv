@@ -78,10 +78,13 @@ module spine_queue
     count_next = grant ? shifted_count : kept_count;
   end
 
-  // entry clock enables
   // An entry changes only on a request or on a grant, and a grant needs a valid
-  // head, so request_valid and the count give an enable that is known early in
-  // the cycle. The last entry never takes a shifted value.
+  // head, so request_valid and the head's valid bit say when an entry may change. The
+  // entries load in every cycle and sit on no clock gate: behind their gates they were
+  // launched about 50 ps after the arbiter's registers at SS, on the top's worst paths
+  // (sign-off run signoff_regroup_top). The load condition is kept for the check below,
+  // which holds every entry to its value outside it. The last entry never takes a
+  // shifted value.
   for (genvar index = 0; index < DEPTH; index++) begin : g_load
     if (index < DEPTH - 1) begin : g_shifting
       assign load[index] = request_valid | head_valid;
@@ -108,13 +111,11 @@ module spine_queue
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (load[index]) begin
-        entry[index] <= entry_next[index];
-      end
+      entry[index] <= entry_next[index];
     end
   end
 
-  // overflow and clock-enable checks, judged after the first reset
+  // overflow, head and entry checks, judged after the first reset
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -125,7 +126,7 @@ module spine_queue
       assert (!(request_valid && !new_epoch && !grant && count == COUNT_W'(DEPTH))) else $error("reservation queue overflow");
       assert (head_valid == (count != '0)) else $error("reservation queue head valid differs from its count");
       for (int index = 0; index < DEPTH; index++) begin
-        assert (load[index] || entry_next[index] == entry[index]) else $error("reservation queue entry %0d changes with its clock gated", index);
+        assert (load[index] || entry_next[index] == entry[index]) else $error("reservation queue entry %0d changes without a request or a valid head", index);
       end
     end
   end
