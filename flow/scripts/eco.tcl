@@ -108,12 +108,13 @@ proc net_signatures {} {
 # hold buffer while the endpoint's hold slack stays above hold_margin (ps). Swapping a
 # master keeps the nets and their extracted wires, so the timing stays as extracted. A
 # buffer shared with another endpoint first loses this path's load, if hold allows.
-proc shrink_hold_buffers {setup_margin hold_margin} {
+proc shrink_hold_buffers {setup_margin hold_margin {to {}}} {
   set smaller {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
                HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
   set ends {}
+  set to_option [expr {[llength $to] ? [list -to $to] : {}}]
   foreach end [find_timing_paths -scenes slow -path_delay max -slack_max $setup_margin \
-                 -group_path_count 1000 -endpoint_path_count 1] {
+                 -group_path_count 1000 -endpoint_path_count 1 {*}$to_option] {
     lappend ends [get_property $end endpoint]
   }
   set swapped 0
@@ -363,6 +364,11 @@ for {set round 1} {$round <= 1} {incr round} {
   # HB4 from about +15 ps to -39.5 ps (seventh pass).
   shrink_hold_buffers 40 5
   if {$level eq "top"} {
+    # Flat timing reads the paths into a partition's pins about 52 ps worse than the
+    # partition's Liberty view does (llr_in[148] into partition 2: +36.4 ps here, -14.4 ps
+    # flat, run top_regroup), so their hold buffers come down 55 ps further.
+    set partition_inputs [get_pins -of_objects [get_cells u_partition*] -filter "direction == input"]
+    shrink_hold_buffers 95 5 $partition_inputs
     estimate_beside_extraction $build/eco_0.spef
   }
   set_dont_use $hold_buffers
