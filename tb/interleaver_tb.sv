@@ -57,6 +57,14 @@ module interleaver_tb;
   localparam int PAUSE_SKIP = 5;
   localparam int STARVE_CYCLES = 150;
 
+  // cfg_out_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_ALTERNATE = 3;
+  localparam int READY_FIRST_LOW = 4;
+  localparam int READY_ONE_IN_THREE = 5;
+
   // ports
   logic clk;
   logic rst_n;
@@ -257,6 +265,11 @@ module interleaver_tb;
   int rx_header_cycle;
   bit rx_first;
   int out_ready_mode;
+  int out_ready_step;
+  bit out_ready_armed;
+  int out_words;
+  int out_waits;
+  int out_last_cycle;
   bit prev_out_valid;
   bit prev_out_ready;
   logic [31:0] prev_out_data;
@@ -649,10 +662,18 @@ module interleaver_tb;
 
     // configuration out
     case (out_ready_mode)
-      0: cfg_out_ready = 1;
-      1: cfg_out_ready = 0;
+      READY_ALWAYS: cfg_out_ready = 1;
+      READY_NEVER: cfg_out_ready = 0;
+      READY_ALTERNATE: cfg_out_ready = out_ready_step % 2 == 0;
+      READY_ONE_IN_THREE: cfg_out_ready = out_ready_step % 3 == 0;
+      READY_FIRST_LOW: begin
+        cfg_out_ready = !(out_ready_armed && cfg_out_valid && !prev_out_valid);
+        if (!cfg_out_ready)
+          out_ready_armed = 0;
+      end
       default: cfg_out_ready = rnd_below(100) < 40;
     endcase
+    out_ready_step++;
 
     // LLR bus
     for (int w = 0; w < 9; w++)
@@ -919,6 +940,9 @@ module interleaver_tb;
       if (cfg_out_ready) begin
         if (verbose)
           $display("NOTE cycle %0d: cfg_out word %08h%s", cycle, cfg_out_data, cfg_out_last ? " last" : "");
+        out_words++;
+        if (cfg_out_last)
+          out_last_cycle = cycle;
         rx_word.push_back(cfg_out_data);
         rx_last.push_back(cfg_out_last);
         rx_cycle.push_back(cycle);
@@ -930,6 +954,8 @@ module interleaver_tb;
         if (rx_first && cfg_out_data[31:24] == ST_ERROR)
           config_pending = 0;
         rx_first = cfg_out_last;
+      end else begin
+        out_waits++;
       end
     end else if (prev_out_valid && !prev_out_ready && !reset_settling() && !reset_quiet()) begin
       fail("cfg_out_valid dropped before cfg_out_ready");
@@ -1354,17 +1380,241 @@ module interleaver_tb;
     end
   endtask
 
+  // cfg_out_ready pattern from the next cycle on, starting at the given step
+  task automatic set_out_ready(input int mode, input int phase = 0);
+    out_ready_mode = mode;
+    out_ready_step = phase;
+    out_ready_armed = mode == READY_FIRST_LOW;
+  endtask
+
+  function automatic string ready_name(input int mode);
+    case (mode)
+      READY_ALWAYS: return "always";
+      READY_NEVER: return "never";
+      READY_ALTERNATE: return "alternate";
+      READY_FIRST_LOW: return "first low";
+      READY_ONE_IN_THREE: return "one in three";
+      default: return "random";
+    endcase
+  endfunction
+
+  task automatic wait_out_words(input int words);
+    int t0;
+    t0 = cycle;
+    while (rx_word.size() < words) begin
+      @(posedge clk);
+      if (cycle - t0 > PACKET_TIMEOUT) begin
+        fail($sformatf("%0d status words not received in %0d cycles", words, PACKET_TIMEOUT));
+        return;
+      end
+    end
+  endtask
+
+  // The request goes out only after the held word has waited four cycles, when the block
+  // may no longer take it.
+  task automatic wait_out_held();
+    int t0;
+    t0 = cycle;
+    while (!(cfg_out_valid && out_wait_run >= 4)) begin
+      @(posedge clk);
+      if (cycle - t0 > PACKET_TIMEOUT) begin
+        fail("no status word waiting on cfg_out_ready");
+        return;
+      end
+    end
+  endtask
+
+  // A pattern that never held a word back, or a first-low pattern that never fired, tested nothing.
+  task automatic note_pattern(input string what, input int mode);
+    $display("NOTE %s, ready %s: words %0d, waiting cycles %0d", what, ready_name(mode), out_words, out_waits);
+    if (out_waits == 0)
+      fail($sformatf("%s, ready %s: no word waited on cfg_out_ready", what, ready_name(mode)));
+    if (out_ready_armed)
+      fail($sformatf("%s, ready %s: cfg_out_valid never rose", what, ready_name(mode)));
+  endtask
+
+  task automatic expect_idle_status(input string what);
+    logic [31:0] header;
+    expect_packet(ST_STATUS, header);
+    if (header[1:0] != 2'b00)
+      fail($sformatf("%s: status %08h, expected an idle block without tables", what, header));
+  endtask
+
+  // STATUS, an unknown opcode and STATUS again, queued back to back, so that each request
+  // arrives while the answer before it is still leaving. Every step of the pattern is tried
+  // at the first request.
+  task automatic status_bursts(input int mode, input int steps);
+    string what;
+    out_words = 0;
+    out_waits = 0;
+    for (int phase = 0; phase < steps; phase++) begin
+      what = $sformatf("STATUS burst from step %0d of ready %s", phase, ready_name(mode));
+      set_out_ready(mode, phase);
+      send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+      send_word({8'h55, 8'd0, 16'd0}, 1);
+      send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+      expect_idle_status(what);
+      expect_error(1);
+      expect_idle_status(what);
+    end
+    note_pattern($sformatf("%0d STATUS bursts", steps), mode);
+  endtask
+
+  // A STATUS request waits on cfg_in behind a held status word, then both packets leave in
+  // order. An unknown opcode holds an ERROR packet instead, so that the order shows.
+  task automatic status_behind_held(input logic [7:0] first_opcode, input int release_mode);
+    string what;
+    what = $sformatf("STATUS behind the answer to %02h, released %s", first_opcode, ready_name(release_mode));
+    set_out_ready(READY_NEVER);
+    send_word({first_opcode, 8'd0, 16'd0}, 1);
+    wait_out_held();
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    wait_cycles(20);
+    if (tx_word.size() == 0)
+      fail($sformatf("%s: request taken while the status word waited", what));
+    if (rx_word.size() != 0)
+      fail($sformatf("%s: status word moved with cfg_out_ready low", what));
+    set_out_ready(release_mode);
+    if (first_opcode == OP_STATUS)
+      expect_idle_status(what);
+    else
+      expect_error(1);
+    expect_idle_status(what);
+    wait_tx_empty();
+  endtask
+
+  // Status packets drained under fixed cfg_out_ready patterns: the MBIST result (header and
+  // 34 words) and STATUS answers. A word that waits must hold, and no word may be lost,
+  // repeated or reordered, also when the next request arrives behind it. A reset drops a
+  // packet that is partly sent.
+  task automatic status_stream();
+    int patterns [3] = '{READY_ALTERNATE, READY_FIRST_LOW, READY_ONE_IN_THREE};
+    int held_after = 17;
+    int dropped_after = 5;
+    int first_cycle;
+    int drop_cycle;
+    int moved;
+    int stale;
+    int worst;
+    logic [31:0] header;
+    int payload [$];
+    string what;
+
+    first_cycle = cycle;
+
+    // MBIST results under each pattern
+    foreach (patterns[n]) begin
+      set_out_ready(patterns[n]);
+      out_words = 0;
+      out_waits = 0;
+      run_mbist(0);
+      note_pattern("MBIST result", patterns[n]);
+      $display("NOTE MBIST result, ready %s: header to last word %0d cycles", ready_name(patterns[n]), out_last_cycle - rx_header_cycle + 1);
+    end
+
+    // MBIST result held in mid-packet, with a STATUS request behind it
+    what = $sformatf("MBIST result held after %0d words", held_after);
+    set_out_ready(READY_ALWAYS);
+    send_word({OP_MBIST, 8'd0, 16'd0}, 1, 1);
+    wait_out_words(held_after);
+    set_out_ready(READY_NEVER);
+    wait_out_held();
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    wait_cycles(20);
+    if (tx_word.size() == 0)
+      fail($sformatf("%s: STATUS request taken while the result waited", what));
+    if (rx_word.size() != held_after)
+      fail($sformatf("%s: %0d words moved", what, rx_word.size()));
+    set_out_ready(READY_ALWAYS);
+    check_mbist_result();
+    expect_idle_status(what);
+    wait_tx_empty();
+
+    // STATUS answers under each pattern and from each step of it
+    status_bursts(READY_ALTERNATE, 2);
+    status_bursts(READY_ONE_IN_THREE, 3);
+    for (int n = 0; n < 2; n++) begin
+      set_out_ready(READY_FIRST_LOW);
+      out_words = 0;
+      out_waits = 0;
+      send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+      expect_idle_status("STATUS, ready low in its first cycle");
+      note_pattern("STATUS", READY_FIRST_LOW);
+    end
+
+    // STATUS requests behind a held status word
+    status_behind_held(OP_STATUS, READY_ALWAYS);
+    status_behind_held(OP_STATUS, READY_ALTERNATE);
+    status_behind_held(OP_STATUS, READY_ONE_IN_THREE);
+    status_behind_held(8'h55, READY_ALTERNATE);
+
+    // MBIST result held in mid-packet, then reset
+    what = "MBIST result cut by reset";
+    drop_cycle = cycle;
+    set_out_ready(READY_ALWAYS);
+    send_word({OP_MBIST, 8'd0, 16'd0}, 1, 1);
+    wait_out_words(dropped_after);
+    set_out_ready(READY_NEVER);
+    wait_out_held();
+    moved = rx_word.size();
+    if (!cfg_out_valid || cfg_out_last || cfg_out_data[31:24] != moved - 1)
+      fail($sformatf("%s: %08h%s waits after %0d words, expected result word %0d", what, cfg_out_data, cfg_out_last ? " last" : "", moved, moved - 1));
+
+    // Ready stays low until rst_n is high again. The bench does not judge cfg_out while the
+    // reset stages fill, so a word that moved then would go unseen.
+    reset_pulse(2);
+    while (in_reset)
+      @(posedge clk);
+    set_out_ready(READY_ALWAYS);
+
+    // nothing of the dropped packet
+    stale = 0;
+    for (int n = 0; n < 2 * (MACROS + 1); n++) begin
+      @(posedge clk);
+      if (cfg_out_valid)
+        stale++;
+    end
+    if (stale > 0 || rx_word.size() != 0)
+      fail($sformatf("%s: cfg_out_valid in %0d cycles and %0d words with no request", what, stale, rx_word.size()));
+
+    // one STATUS answer of an idle block
+    send_word({OP_STATUS, 8'd0, 16'd0}, 1);
+    receive_packet(header, payload);
+    if (header[31:24] != ST_STATUS || header[23:16] != 0 || payload.size() != 0)
+      fail($sformatf("%s: STATUS answered with %08h and %0d words", what, header, payload.size()));
+    if (header[1:0] != 2'b00)
+      fail($sformatf("%s: status %08h, configured or busy after reset", what, header));
+    wait_cycles(20);
+    if (rx_word.size() != 0)
+      fail($sformatf("%s: %0d words after the STATUS answer", what, rx_word.size()));
+
+    // a working block after it
+    configure(STD_LTE, 40, 104);
+    check_block(0, PAUSE_NONE, worst);
+    $display("NOTE %s: %0d words moved, result word %0d waiting, %0d cycles", what, moved, moved - 1, cycle - drop_cycle);
+
+    set_out_ready(READY_ALWAYS);
+    wait_cycles(20);
+    if (rx_word.size() != 0)
+      fail($sformatf("%0d status words after the last expected packet", rx_word.size()));
+    $display("NOTE status stream patterns: %0d cycles", cycle - first_cycle);
+  endtask
+
   task automatic test_mbist();
     logic [31:0] header;
     int worst;
 
     // result packet under random back-pressure
-    out_ready_mode = 2;
+    out_ready_mode = READY_RANDOM;
     run_mbist(1);
-    out_ready_mode = 0;
+    out_ready_mode = READY_ALWAYS;
     status_query(header);
     if (header[0])
       fail($sformatf("status %08h: still configured after MBIST", header));
+
+    // status packets under fixed ready patterns
+    status_stream();
+
     configure(STD_LTE, 1024);
     check_block(0, PAUSE_NONE, worst);
 
@@ -1391,9 +1641,9 @@ module interleaver_tb;
       fail("no macro fault on the command line");
 
     // back-to-back runs, so that a collar must drop the result it shifted out
-    out_ready_mode = 2;
+    out_ready_mode = READY_RANDOM;
     run_mbist(0);
-    out_ready_mode = 0;
+    out_ready_mode = READY_ALWAYS;
     run_mbist(0);
 
     // a one-cycle reset in the middle of MBIST, then a full run
@@ -1460,14 +1710,14 @@ module interleaver_tb;
     check_block(0, PAUSE_NONE, worst);
 
     // a two-cycle pulse inside a CONFIG packet, with a status packet held on cfg_out
-    out_ready_mode = 1;
+    out_ready_mode = READY_NEVER;
     send_word({OP_STATUS, 8'd0, 16'd0}, 1);
     wait_tx_empty();
     wait_cycles(30);
     if (!cfg_out_valid)
       fail("no status packet waiting on cfg_out_ready");
     reset_pulse(2);
-    out_ready_mode = 0;
+    out_ready_mode = READY_ALWAYS;
     send_config(STD_LTE, 6144, 0);
     tx_gap_pct = 50;
     while (tx_word.size() > 4)
@@ -1810,7 +2060,7 @@ module interleaver_tb;
     idle_start(1, 1);
 
     // status packets held on cfg_out_ready
-    out_ready_mode = 1;
+    out_ready_mode = READY_NEVER;
     for (int n = 0; n < 3; n++)
       send_word({OP_STATUS, 8'd0, 16'd0}, 1);
     wait_cycles(400);
@@ -1818,7 +2068,7 @@ module interleaver_tb;
       fail("no status packet waiting on cfg_out_ready");
     if (tx_word.size() == 0)
       fail("every packet accepted while a status packet waited");
-    out_ready_mode = 0;
+    out_ready_mode = READY_ALWAYS;
     for (int n = 0; n < 3; n++)
       expect_packet(ST_STATUS, header);
     wait_tx_empty();
@@ -1903,11 +2153,11 @@ module interleaver_tb;
 
     // cfg_in with gaps and a slow reader
     tx_gap_pct = 40;
-    out_ready_mode = 2;
+    out_ready_mode = READY_RANDOM;
     configure(STD_LTE, 40);
     check_block(0, PAUSE_NONE, worst);
     tx_gap_pct = 0;
-    out_ready_mode = 0;
+    out_ready_mode = READY_ALWAYS;
 
     // MBIST held until lane_done, then lane_start ignored until the next CONFIG
     configure(STD_LTE, 1024);
@@ -2076,7 +2326,12 @@ module interleaver_tb;
     predicted_starts = 0;
     tx_first = 1;
     tx_gap_pct = 0;
-    out_ready_mode = 0;
+    out_ready_mode = READY_ALWAYS;
+    out_ready_step = 0;
+    out_ready_armed = 0;
+    out_words = 0;
+    out_waits = 0;
+    out_last_cycle = 0;
     prev_out_valid = 0;
     prev_out_ready = 0;
     prev_out_data = 0;
