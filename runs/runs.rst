@@ -568,3 +568,13 @@ utilization. The record of each run is in the file named in the first column.
      - drc not finished
      - 
      - ``24fd907``
+   * - ``top_skid``
+     - top
+     - ECO and GDS, flat timing; not signed off
+     - -46.5
+     - -2,991
+     - +5.9
+     - 0
+     - 0 router violations
+     - 39,946 cells after the ECO, 74.4%
+     - ``2854215``
