@@ -161,9 +161,12 @@ check-targets-$(1):
 
 endef
 
-# The ECO starts from the route, and at the top from the clock regrouping after it.
+# The ECO starts from the route at both levels. The top's clock regrouping
+# (build/top/7_skew.odb) stays a stage of its own outside that path: on the routes of
+# runs/top_skid.rst and runs/top_tap_cluster.rst it took the extracted setup from -48.4
+# to -48.6 ps and from -36.1 to -57.0 ps, although its estimates gained.
 partition_ECO_SOURCE := build/partition/7_route.odb
-top_ECO_SOURCE := build/top/7_skew.odb
+top_ECO_SOURCE := build/top/7_route.odb
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -145,7 +145,25 @@ proc build_partition_trunk {pins} {
 }
 
 # Every clock sink left on the port's net (registers and clock gates) moves to the top
-# tap nearest to it along the strip. Returns the taps' nets, the roots of the tree.
+# tap nearest to it along the strip. The spine's queues and arbiter are one timing cone
+# across two quarters, and hang together from the tap nearest their mean: split between
+# two taps, their paths lost the derating of about 400 ps of clock path that the two taps
+# do not share (-33.2 ps at global route, launch 506.8 ps late against capture 429.6 ps
+# early). Returns the taps' nets, the roots of the tree.
+set tap_clusters {{u_spine/g_queue* u_spine/u_arbiter* u_spine/grant_tag*}}
+
+proc nearest_top_tap {top_taps x} {
+  set nearest ""
+  foreach tap $top_taps {
+    lassign [[$tap findITerm Y] getAvgXY] found tap_x tap_y
+    if {$nearest eq "" || abs($tap_x - $x) < $distance} {
+      set nearest $tap
+      set distance [expr {abs($tap_x - $x)}]
+    }
+  }
+  return $nearest
+}
+
 proc hang_top_sinks {top_taps} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
@@ -155,15 +173,38 @@ proc hang_top_sinks {top_taps} {
       lappend sinks $iterm
     }
   }
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    foreach tap $top_taps {
-      lassign [[$tap findITerm Y] getAvgXY] found tap_x tap_y
-      if {$nearest eq "" || abs($tap_x - $x) < $distance} {
-        set nearest $tap
-        set distance [expr {abs($tap_x - $x)}]
+
+  # one tap a cluster, at the cluster's mean position
+  set cluster_of [dict create]
+  foreach patterns $::tap_clusters {
+    set members {}
+    set sum 0.0
+    foreach iterm $sinks {
+      set name [[$iterm getInst] getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lassign [$iterm getAvgXY] found x y
+          set sum [expr {$sum + $x}]
+          lappend members $iterm
+          break
+        }
       }
+    }
+    if {[llength $members]} {
+      set tap [nearest_top_tap $top_taps [expr {$sum / [llength $members]}]]
+      foreach iterm $members {
+        dict set cluster_of $iterm $tap
+      }
+      puts "tap cluster $patterns: [llength $members] sinks on [$tap getName]"
+    }
+  }
+
+  foreach iterm $sinks {
+    if {[dict exists $cluster_of $iterm]} {
+      set nearest [dict get $cluster_of $iterm]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      set nearest [nearest_top_tap $top_taps $x]
     }
     $iterm disconnect
     $iterm connect [[$nearest findITerm Y] getNet]

@@ -578,3 +578,13 @@ utilization. The record of each run is in the file named in the first column.
      - 0 router violations
      - 39,946 cells after the ECO, 74.4%
      - ``2854215``
+   * - ``top_tap_cluster``
+     - top
+     - ECO and GDS (ECO from the route); not signed off when written
+     - -33.1
+     - -407
+     - -10.3
+     - 0
+     - 0 router violations
+     - 39,900 cells after the ECO, 74.4%
+     - see the record
