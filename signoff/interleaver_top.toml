@@ -66,12 +66,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
-# packet fields that never carry a one
-[[allow]]
-what = "constant_output"
-names = ["cfg_out_data[12]", "cfg_out_data[13]", "cfg_out_data[14]", "cfg_out_data[15]", "cfg_out_data[22]", "cfg_out_data[23]"]
-reason = "status header bits 15 to 12 are not assigned, and the word count of an output packet is at most 34, so its bits 23 and 22 stay zero"
-
 [[allow]]
 what = "unread_input"
 names = ["cfg_in_data[13]", "cfg_in_data[14]", "cfg_in_data[15]"]
