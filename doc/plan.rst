@@ -74,7 +74,11 @@ hang from an H-tree in the strip: SLVT repeaters from the port to the middle
 of the four pins, a branch buffer between each pair of partitions and a tap
 buffer above each pin, so that every pin sees the same six buffers. The top's
 own registers hang from a top tap beside each partition's tap, the registers
-of each quarter of the strip from the nearest one. Delay buffers in front of
+of each quarter of the strip from the nearest one. The spine's queues, arbiter
+and grant tags are one timing cone across two quarters, so they all hang from
+the tap nearest their mean position: split between two taps, their paths lost
+the derating of about 400 ps of clock path that the taps do not share
+(``runs/top_skid.rst``). Delay buffers in front of
 each top tap, by its own quarter's mean, and at a partition's tap then bring
 every quarter's and every partition's mean register arrival to within 10 ps
 of a common mean at the slow corner, as measured on a trial global route of
@@ -92,15 +96,18 @@ checks the paths between the levels.
 On the route of ``runs/top_commit_idle.rst`` some of the top's groups still
 sat off the mean: the spine's queue entries, then behind their clock gates,
 about 24 ps late at SS, and the status builder's port registers 30 ps late at
-FF. A stage between the route and the
-ECO therefore regroups the top's clock. For each register on a failing path it
+FF. A stage after the route was written to regroup the top's clock. For each register on a failing path it
 takes the clock gate or one of the two tree buffers above it, and tries every
 net of the same tree within 25 um that one of the tree's own buffers drives.
 The group's registers are taken to move by the difference in extracted
 arrival at each corner, and the move that gives the best worst slack over the
 paths they launch and capture is kept if it gains at least 3 ps. Two moves in
 opposite directions never share a register or a near-critical path, and the
-changed clock nets are routed again before the ECO extracts the top.
+changed clock nets are routed again. On that route it took the ECO from
+-19.5 ps to -12.7 ps. On the two later routes (``runs/top_skid.rst`` and
+``runs/top_tap_cluster.rst``) it made the extracted setup worse although its
+estimates gained, so the ECO starts from the route and the stage stays outside
+the flow's path (``make build/top/7_skew.odb``).
 
 ``rst_n`` is synchronous and active low (the kit's scan flops have no
 asynchronous reset). It is registered at the top's west edge and again at each
