@@ -12,7 +12,7 @@ the MBIST sequencer. 34 SRAMs in all.
 
 ![Routed partition](runs/partition_lane_budgets.png)
 
-The routed partition of record (`runs/partition_lane_budgets.rst`, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top routed on it with the clock regrouping stage (strip on the north, four partitions below) is in [runs/top_regroup.png](runs/top_regroup.png).
+The routed partition of record (`runs/partition_lane_budgets.rst`, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top on the current RTL, routed on it (strip on the north, four partitions below), is in [runs/top_tap_cluster.png](runs/top_tap_cluster.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -33,17 +33,19 @@ every cycle (`8936a56`, `b02317e`); the decoder's copy of `half_running` and
 the registered bank room (`93e6cc5`); the parameter bus at rest between
 writes, the registered status index and queue head valid (`2a8731b`); the
 registered MBIST busy flag (`43477c6`); the arbiter's rotation as a registered
-thermometer code (`4fa3583`); and a decoder commit that no longer reads the
-units' busy flags (`e0faf77`). The partition's input budgets on the shared lane
+thermometer code (`4fa3583`); a decoder commit that no longer reads the
+units' busy flags (`e0faf77`); and a status output with a skid register behind
+its port register, and spine queue entries on no clock gate (`9f723b9`). The partition's input budgets on the shared lane
 controls changed to 550 ps with a 30 ps min (`464e6ef`, plan and
 `doc/budgets.rst`). The partition of record is now the one built with those
 budgets (`runs/partition_lane_budgets.rst`); its sign-off run on `21ac9e9`
 ends **SIGNOFF PASS** with 28 checks passing (`runs/signoff_lane_budgets.rst`):
 setup +6.3 ps, hold +2.7 ps, static drop 0.50%.
 The top, routed on that partition's views, is not signed off (see the table
-and the open items). Its clock is now regrouped after the route by a stage of
-its own (`8bbc642`, `runs/top_regroup.rst`), which took the top's ECO from
--19.5 ps setup and -31.7 ps hold to -12.7 ps and -19.0 ps.
+and the open items). On the current RTL its clock tree hangs the spine's
+queues and arbiter from one top tap (`a34ac86`, `runs/top_tap_cluster.rst`),
+and its sign-off (`runs/signoff_tap_top.rst`) reads -33.1 ps setup on 32
+endpoints and -4.6 ps hold on 8.
 The table gives each target against the measured figure, with the run that
 gave it.
 
@@ -59,8 +61,8 @@ gave it.
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | +17.5 ps | `runs/partition_fourth.rst`, `b02317e` |
 | partition routed, extracted, sign-off | 0 ps setup and hold | setup +6.3 ps, hold +2.7 ps (every mode and corner) | `runs/signoff_lane_budgets.rst`, `21ac9e9` |
 | top, global route on the routed partition's views | 0 ps setup and hold | -30.8 ps setup, +8.8 ps hold (tree stage +9.8 ps, +14.9 ps) | `runs/top_layers.rst`, `7ebfcee` |
-| top routed, extracted, sign-off | 0 ps setup and hold | of record: -24.7 ps setup (21 of 7,774 endpoints, 115.6 ps in all), hold passes; on the current RTL with the clock regrouping stage: -12.7 ps setup on 16 of 7,973 endpoints, -8.4 ps hold on 4 (sign-off run not finished, not recorded) | `runs/signoff_seventh_top.rst`, `7ebfcee`; `runs/signoff_regroup_top.rst`, `24fd907` |
-| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -14.4 ps setup (boundary, the LLR pass-through `llr_in[148]` into partition 2; inside the top -12.8 ps on the arbiter cone), -7.9 ps hold (`cfg_out_ready` into the status builder); boundary hold +10.8 ps; shift passes | `checks/flat_timing.py` on the partition of record and the top of `runs/top_regroup.rst`, `8bbc642` |
+| top routed, extracted, sign-off | 0 ps setup and hold | current RTL: -33.1 ps setup (32 of 8,010 endpoints, 407.4 ps in all), -4.6 ps hold (8 endpoints, 22.0 ps in all); best so far on an earlier RTL: -12.7 ps setup, -8.4 ps hold (`runs/signoff_regroup_top.rst`, not recorded) | `runs/signoff_tap_top.rst`, `d6c28a7` |
+| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -33.2 ps setup (the spine queue class), boundary setup -11.4 ps (`lane_wr_valid` and `llr_in` into partitions 2 and 3), -5.1 ps hold (`cfg_out_ready` into the status builder), boundary hold +6.1 ps; shift: -8.9 ps hold on the same class | `checks/flat_timing.py` on the partition of record and the top of `runs/top_tap_cluster.rst`, `a34ac86` |
 | cells per partition (estimate) | about 24,000 | 52,801 synthesized, 58,030 placed (sign-off's count, seventh pass) | `runs/partition_fourth.rst`, `runs/signoff_seventh.rst` |
 | cells at the top (estimate) | about 13,000 | 23,285 synthesized, 28,485 routed cells | `doc/plan.rst` (Cells by unit), `checks/vt_share.py` on the top of `runs/top_layers.rst` |
 | scan chains | at most 400, within 10% | 16 x 388 to 389 per partition, 7 x 374 to 375 at the top; 71 chains shift at their lengths | `checks/scan_report.py`, `checks/scan_shift.py` on the final netlists of the seventh pass and the top on it |
@@ -102,32 +104,37 @@ with numpy, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 Every miss of the sign-off runs is listed in `signoff/pending` with its figure.
 What is open, in the order it will be worked:
 
-- **Top timing** (the top's slack check). The top on the current RTL, with
-  the clock regrouping stage, ends its ECO at -12.7 ps setup and -19.0 ps hold
-  (`runs/top_regroup.rst`), and sign-off reads -12.7 ps on 16 endpoints and
-  -8.4 ps hold on 4 (`runs/signoff_regroup_top.rst`, a run that was stopped
-  before its DRC finished). Setup: the spine queues' entries through the ranks
-  into the arbiter's room, occupancy and the queue counts, launched by gated
-  branches that still arrive after the mean. Hold: `cfg_out_ready` into the
-  status builder's `result_index` and `cfg_out_data`. Those registers capture
-  `cfg_out_ready` with about 10 ps of setup as well, so neither a delay cell
-  nor an earlier clock closes the class, and the next step is in the RTL:
-  `cfg_out_ready` must leave the counters' paths (a registered ready with a
-  two-entry output buffer), with its plan row, assertion and bench case.
+- **Top timing** (the top's slack check). The top on the current RTL
+  (`runs/top_tap_cluster.rst`, sign-off `runs/signoff_tap_top.rst`) misses
+  setup by 33.1 ps on 32 endpoints and hold by 4.6 ps on 8.
+  - Setup: inside one spine queue, from its head entry through the ranks and
+    the grant into its own entries and count. The head entry's bits drive
+    about 64 arbiter loads through four buffers, 240 ps before the first
+    compare, so the next step is in the RTL (a copy of the head for the
+    compares, or the pairwise bank matches registered a cycle ahead).
+  - Hold: `cfg_out_ready` into the status builder's port registers. They hang
+    from the west tap 83 ps before the port reference at SS and 54 ps after
+    it at FF, so the same path keeps only 21.9 ps of setup, and the ECO gives
+    no delay cell under its 40 ps setup rule. On `runs/top_skid.rst` the class
+    closed (+5.9 ps).
 - **Clock regrouping stage** (`flow/top_skew.tcl`, plan, Clock, reset and
-  modes). It judges each move from the extracted arrivals of the routed top
-  and routes the changed clock nets again. The extracted slack of each move is
-  known only after the ECO's extraction; the estimate of a moved pin is not
-  used, since it read up to 34 ps early in a probe. Its route and the ECO's
-  share a nine-line procedure that counts the router's violations; it stays
-  written twice until the stamps of every stage are rebuilt, since a shared
-  helper file enters every stage's stamp.
+  modes). It took the ECO of `runs/top_regroup.rst` from -19.5 to -12.7 ps,
+  but on the two later routes it made the extracted setup worse although its
+  estimates gained (-48.4 to -48.6 ps, -36.1 to -57.0 ps). The ECO now starts
+  from the route, and the stage is run only by name (`make
+  build/top/7_skew.odb`). Its route and the ECO's share a nine-line procedure
+  that counts the router's violations; it stays written twice until the
+  stamps of every stage are rebuilt, since a shared helper file enters every
+  stage's stamp.
 - **ECO stage.** New and resized cells keep a site of padding at both levels
   (DRT-1231 stops without it, at the top and at the partition), and a route
   that ends with violations gets repair passes that reroute every net the
   violations name (`b720eaf`; one such pass cleared 128 violations in a scratch
   run). The cause of DRT-1231 is not proved. Hold is repaired only with delay
-  cells beside the endpoints, and only where setup keeps 40 ps.
+  cells beside the endpoints, and only where setup keeps 40 ps. At the top,
+  hold buffers on paths into a partition's pins step down while setup is
+  within 95 ps (`2854215`), since flat timing reads those paths about 52 ps
+  worse than the partition's Liberty view does.
 - **Route stage.** At the top, nets left with a driver and no load are
   destroyed before the route (`ea8fc58`): 22 clock leaf nets of the top's tree
   stopped the router (DRT-0222).
@@ -136,11 +143,13 @@ What is open, in the order it will be worked:
   partitions. A copy of the spine register for each pair of partitions is not
   built.
 - **Flat timing.** On the partition of record and the top of
-  `runs/top_regroup.rst` it fails in func and mbist: -14.4 ps setup at the
-  boundary on the LLR pass-through (`llr_in[148]` into partition 2, behind an
-  HB4 that the top's hold repair put at its port), -12.8 ps inside the top on
-  the arbiter cone, and -7.9 ps hold from `cfg_out_ready` into the status
-  builder; shift passes, and the boundary's hold passes (+10.8 ps).
+  `runs/top_tap_cluster.rst` it fails: -33.2 ps setup on the spine queue class,
+  -11.4 ps at the boundary (`lane_wr_valid[13]` and `llr_in[243]` into
+  partition 3), and -5.1 ps hold (-8.9 ps in shift) on the `cfg_out_ready`
+  class. The LLR class of `llr_in[148]` passed on `runs/top_skid.rst`
+  (+6.4 ps) after the ECO's step-down; there a lane-input hold class missed by
+  8.6 ps at FF instead. The boundary classes move with the top's tree, and
+  the top's own timing does not see them.
 - **Hand-off views, MBIST and scan results.** `make handoff` ran on the final
   databases of the seventh pass and of the top routed on it (manifest in
   `doc/handoff_manifest.txt`, pin lists in `doc/pins/`); the gate-level MBIST
@@ -163,7 +172,8 @@ What is open, in the order it will be worked:
   empty HOME on an otherwise idle machine (commit `480e24a`), in 29 to 40
   minutes beside flow and sign-off runs, and in 46 minutes on `af2def6` beside
   the top's ECO and its sign-off, and in 40 minutes on `24fd907` beside a
-  top sign-off; the aim is 20.
+  top sign-off, and in 47 minutes on `e74c4d1` beside two top flows; the aim
+  is 20.
 - **`make signoff` end to end** ran in one call from an empty build on
   `dee6800` in 3 h 16 min (`runs/make_signoff_dee6800.rst`): partition
   SIGNOFF PASS, top SIGNOFF OPEN, every figure as in the runs of record; it
