@@ -587,4 +587,14 @@ utilization. The record of each run is in the file named in the first column.
      - 0
      - 0 router violations
      - 39,900 cells after the ECO, 74.4%
-     - see the record
+     - ``a34ac86``
+   * - ``signoff_tap_top``
+     - top
+     - sign-off in full, recorded; 27 checks pass, slack open, levels fails on the partition's report
+     - -33.1
+     - -407.4
+     - -4.6
+     - 
+     - drc passes
+     - 30,562 placed cells, 74.4%
+     - ``d6c28a7``

@@ -20,16 +20,16 @@ interleaver_top,bench_hspa_half_cycles,342
 interleaver_top,bench_lte_half_cycles,396
 interleaver_top,bench_mbist_cycles,3677
 interleaver_top,bench_read_latency_cycles,3
-interleaver_top,cell_area_um2,3827.13
+interleaver_top,cell_area_um2,4076.15
 interleaver_top,core_area_um2,116164
 interleaver_top,die_area_um2,117762
 interleaver_top,excepted_endpoints,568
 interleaver_top,exceptions,16
-interleaver_top,hold_slack_ns,0.013163
+interleaver_top,hold_slack_ns,-0.004611
 interleaver_top,multicycles,19
 interleaver_top,period_ns,1
-interleaver_top,power_mw,279.526
-interleaver_top,setup_slack_ns,-0.024685
-interleaver_top,synth_cells,23285
-interleaver_top,timed_endpoints,24968
-interleaver_top,wire_length_um,438342
+interleaver_top,power_mw,279.993
+interleaver_top,setup_slack_ns,-0.033131
+interleaver_top,synth_cells,24839
+interleaver_top,timed_endpoints,25694
+interleaver_top,wire_length_um,451020
