@@ -70,10 +70,10 @@ gave it.
 | channels between partitions | at most 12 um | 9.936 um | `runs/top_route.rst` |
 | SLVT share | at most 28% | partition 2.7% (seventh pass); top 5.2% | `checks/vt_share.py` |
 | register insertion at SS | measured | partition mean 303.9 ps (`runs/signoff_lane_budgets.rst`; 245.3 to 395.5 ps, mean 303.6 ps on the seventh pass); top 439.2 to 544.6 ps, mean 485.5 ps | `checks/layout_figures.py` |
-| port-register skew | 50 ps | partition 30.2 ps, top 46.3 ps at SS (clocks check passes at both levels) | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst` |
-| static IR drop | 3% a rail, 1% partition and 2% top | partition 0.50% VDD, 0.43% VSS at 65.5 mW; top 1.48% at 279.5 mW | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst` |
-| DRC, LVS, routing, grid | as locked | pass at both levels (the partition of record; the top of the seventh pass) | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst` |
-| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record); top SIGNOFF OPEN on the seventh pass (of record); on the current RTL 24 checks pass, among them electrical, clocks, lvs and ir, slack is open, and drc, mutants, levels and goals did not finish; each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_seventh_top.rst`, `runs/signoff_regroup_top.rst` |
+| port-register skew | 50 ps | partition 30.2 ps, top 44.3 ps at SS (clocks check passes at both levels) | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
+| static IR drop | 3% a rail, 1% partition and 2% top | partition 0.50% VDD, 0.43% VSS at 65.5 mW; top 1.48% at 280.0 mW | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
+| DRC, LVS, routing, grid | as locked | pass at both levels (the partition of record; the top on the current RTL) | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
+| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record); top **SIGNOFF FAIL** on the current RTL, run in full and recorded: 27 checks pass (drc, lvs, electrical, clocks and ir among them), slack is open, and levels fails because the partition's report predates the top's RTL changes of `9f723b9`; each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 
 ## Tools
 
