@@ -598,3 +598,13 @@ utilization. The record of each run is in the file named in the first column.
      - drc passes
      - 30,562 placed cells, 74.4%
      - ``d6c28a7``
+   * - ``signoff_tap_top`` (partition)
+     - partition
+     - sign-off in full again on the current RTL, recorded; SIGNOFF PASS, 28 checks
+     - +6.3
+     - 0
+     - +2.7
+     - 
+     - drc passes
+     - 58,010 placed cells, 53.6%
+     - ``31ee3b1``

@@ -48,3 +48,11 @@ and the path has about 860 ps of logic. The hold class is the status builder's
 port registers on the west tap, 83 ps before the port reference at SS and
 54 ps after it at FF, so their ``cfg_out_ready`` path keeps 21.9 ps of setup
 and the ECO gives it no delay cell.
+
+The partition's sign-off was then run again on ``31ee3b1``
+(``signoff run signoff/interleaver_partition.toml -j 8 --record``, 22 minutes):
+**SIGNOFF PASS**, 28 checks, with the figures of record unchanged (setup
++6.3 ps, hold +2.7 ps, 0.50% static drop, port skew 30.2 ps). With its report
+in place, the top's levels check alone (``signoff run
+signoff/interleaver_top.toml --only levels``) passes. The full top run above
+was not repeated, so its recorded verdict stays SIGNOFF FAIL on levels.

@@ -73,7 +73,7 @@ gave it.
 | port-register skew | 50 ps | partition 30.2 ps, top 44.3 ps at SS (clocks check passes at both levels) | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 | static IR drop | 3% a rail, 1% partition and 2% top | partition 0.50% VDD, 0.43% VSS at 65.5 mW; top 1.48% at 280.0 mW | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 | DRC, LVS, routing, grid | as locked | pass at both levels (the partition of record; the top on the current RTL) | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
-| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record); top **SIGNOFF FAIL** on the current RTL, run in full and recorded: 27 checks pass (drc, lvs, electrical, clocks and ir among them), slack is open, and levels fails because the partition's report predates the top's RTL changes of `9f723b9`; each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
+| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record); top **SIGNOFF FAIL** on the current RTL, run in full and recorded: 27 checks pass (drc, lvs, electrical, clocks and ir among them), slack is open, and levels failed because the partition's report predated the top's RTL changes of `9f723b9` (the partition's sign-off then passed again on `31ee3b1`, and the levels check alone passes); each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 
 ## Tools
 
