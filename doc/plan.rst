@@ -230,7 +230,10 @@ the FIFO depth. The lanes are ranked in a priority order that rotates by one
 lane per cycle. A granted head leaves the queue, so grants return in address
 order. A queue entry changes only on a request or a grant, and only a valid
 head is granted. The entries load in every cycle and sit on no clock gate, so
-they launch from the same leaves as the arbiter's registers. The occupancy model of bank b follows the FIFO exactly, only earlier:
+they launch from the same leaves as the arbiter's registers. Each queue keeps
+two registered copies of its head's bank, loaded with the head's next value in
+every cycle: the arbiter's same-bank compares read one and its room select the
+other, and the bank decode for the per-bank grant counts reads the head itself. The occupancy model of bank b follows the FIFO exactly, only earlier:
 ``occ_b <= occ_b + grants_b - (occ_b > 0)``. Every grant counts as a write,
 because the spine cannot know whether the lane will use it. No credits travel
 back.
@@ -991,6 +994,17 @@ test, and is added to the table below with it.
        from queue 10's entries through the ranks into the arbiter's room and
        occupancy registers. Behind their gate the entries were launched
        48.7 ps after the capturing registers' leaf at SS.
+   * - Each spine reservation queue keeps two registered copies of its head's
+       bank, one for the arbiter's same-bank compares and one for its room
+       select, loaded with the head's next value in every cycle. Each copy is
+       a unit that synthesis keeps, so that it is not merged with the head.
+       An RTL assertion holds both copies equal to the head in every cycle
+       after reset.
+     - Report: the top's sign-off run ``signoff_tap_top`` missed setup by
+       33.1 ps on 32 endpoints, from queue 6's head through the ranks and
+       the grant into the same queue's entries and count. Each head bit
+       drove about 64 arbiter loads through four buffers, 240 ps before the
+       first compare, in about 860 ps of logic.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

@@ -7,7 +7,7 @@ top_RTL_FILES = $(filter-out $(RTL_MODELS),$(RTL_FILES))
 
 # The partition enters synthesis as a black box. Its layout views come from
 # the partition's abstract.
-top_SYNTH_KEEP := spine preproc mbist_seq cfg_decoder status_builder table_reload
+top_SYNTH_KEEP := spine spine_head_copy preproc mbist_seq cfg_decoder status_builder table_reload
 top_SYNTH_KEEP_MIN_COST := 4000
 top_SYNTH_BLACKBOXES := $(MACRO_NAMES) interleaver_partition
 

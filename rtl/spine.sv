@@ -45,6 +45,8 @@ module spine
   logic                             done_next;
   logic [LANES-1:0]                 head_valid;
   logic [LANES-1:0][BANK_W-1:0]     head_bank;
+  logic [LANES-1:0][BANK_W-1:0]     head_match;
+  logic [LANES-1:0][BANK_W-1:0]     head_room;
   logic [LANES-1:0]                 queue_tag;
   logic [LANES-1:0]                 grant_next;
   logic [OFFSET_W-1:0]              write_count [LANES];
@@ -92,6 +94,8 @@ module spine
       .grant(grant_next[lane]),
       .head_valid(head_valid[lane]),
       .head_bank(head_bank[lane]),
+      .head_match(head_match[lane]),
+      .head_room(head_room[lane]),
       .tag(queue_tag[lane])
     );
   end
@@ -103,6 +107,8 @@ module spine
     .restart(start_accept),
     .head_valid(head_valid),
     .head_bank(head_bank),
+    .head_match(head_match),
+    .head_room(head_room),
     .grant(grant_next)
   );
 

@@ -14,6 +14,8 @@ module spine_arbiter
   input  logic                         restart,
   input  logic [LANES-1:0]             head_valid,
   input  logic [LANES-1:0][BANK_W-1:0] head_bank,
+  input  logic [LANES-1:0][BANK_W-1:0] head_match,
+  input  logic [LANES-1:0][BANK_W-1:0] head_room,
   output logic [LANES-1:0]             grant
 );
 
@@ -97,6 +99,8 @@ module spine_arbiter
   // occupancy it follows (see the occupancy model), so that no grant waits for a compare.
 
   // rank among the heads for the same bank
+  // The compares read the queues' match copies of their heads and the room select the
+  // room copies; the bank decode for the per-bank grants reads the heads themselves.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rank
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other != lane) begin : g_contender
@@ -110,7 +114,7 @@ module spine_arbiter
           assign rotation_ahead = from_pointer[other] & ~from_pointer[lane];
         end
         assign ahead = (refused[other] & ~refused[lane]) | ((refused[other] == refused[lane]) & rotation_ahead);
-        assign contender[lane][SLOT] = head_valid[other] & (head_bank[other] == head_bank[lane]) & ahead;
+        assign contender[lane][SLOT] = head_valid[other] & (head_match[other] == head_match[lane]) & ahead;
       end
     end
 
@@ -123,7 +127,7 @@ module spine_arbiter
     );
 
     assign bank_select[lane] = BANKS'(head_valid[lane]) << head_bank[lane];
-    assign lane_room[lane] = room[head_bank[lane]];
+    assign lane_room[lane] = room[head_room[lane]];
     // rank below room: some k with rank at most k and room above k
     assign grant[lane] = head_valid[lane] & |(~rank[lane] & lane_room[lane]);
   end

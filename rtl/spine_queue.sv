@@ -10,6 +10,8 @@ module spine_queue
   input  logic              grant,
   output logic              head_valid,
   output logic [BANK_W-1:0] head_bank,
+  output logic [BANK_W-1:0] head_match,
+  output logic [BANK_W-1:0] head_room,
   output logic              tag
 );
 
@@ -115,6 +117,23 @@ module spine_queue
     end
   end
 
+  // Two registered copies of the head's bank, loaded with the head's next value in every
+  // cycle like the head itself: one for the arbiter's same-bank compares and one for its
+  // room select. On the head alone, each bit drove about 64 arbiter loads through four
+  // buffers, 240 ps before the first compare (the top's sign-off run signoff_tap_top). Each
+  // copy is a unit of its own, which synthesis keeps, so that it is not merged with the head.
+  spine_head_copy u_match_copy (
+    .clk(clk),
+    .head_next(entry_next[0]),
+    .head(head_match)
+  );
+
+  spine_head_copy u_room_copy (
+    .clk(clk),
+    .head_next(entry_next[0]),
+    .head(head_room)
+  );
+
   // overflow, head and entry checks, judged after the first reset
   logic reset_seen = 1'b0;
 
@@ -128,7 +147,23 @@ module spine_queue
       for (int index = 0; index < DEPTH; index++) begin
         assert (load[index] || entry_next[index] == entry[index]) else $error("reservation queue entry %0d changes without a request or a valid head", index);
       end
+      assert (head_match === entry[0] && head_room === entry[0]) else $error("reservation queue head copy differs from the head");
     end
+  end
+
+endmodule
+
+// One registered copy of a reservation queue's head bank
+module spine_head_copy
+  import ilv_pkg::*;
+(
+  input  logic              clk,
+  input  logic [BANK_W-1:0] head_next,
+  output logic [BANK_W-1:0] head
+);
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
   end
 
 endmodule
