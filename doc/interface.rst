@@ -40,10 +40,10 @@ Top-level ports
      - Scan shift enable. 0 in functional use.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 71
+     - 72
      - west
      - Scan chain ends: chains 0 to 63 lie in the partitions (16 each, partition
-       p holds chains 16p to 16p+15), chains 64 to 70 in the top.
+       p holds chains 16p to 16p+15), chains 64 to 71 in the top.
    * - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``, ``cfg_in_last``
      - in, out, in, in
      - 1, 1, 32, 1

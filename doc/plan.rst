@@ -1005,6 +1005,12 @@ test, and is added to the table below with it.
        the grant into the same queue's entries and count. Each head bit
        drove about 64 arbiter loads through four buffers, 240 ps before the
        first compare, in about 860 ps of logic.
+   * - Eight scan chains at the top in place of seven, and 72 scan ports
+       in place of 71.
+     - Report: the top's scan stitch on the RTL with the head copies
+       (``runs/top_head_copy.rst``) made seven chains of 411 and 412 flops
+       against the limit of 400, since the 128 copy registers bring the top
+       to 2,881 flops.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

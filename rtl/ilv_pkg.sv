@@ -34,7 +34,7 @@ package ilv_pkg;
 
   // scan chains, declared here and stitched by the flow
   localparam int SCAN_CHAINS_PART = 16;
-  localparam int SCAN_CHAINS_TOP = 7;
+  localparam int SCAN_CHAINS_TOP = 8;
   localparam int SCAN_CHAINS_TOTAL = PARTITIONS * SCAN_CHAINS_PART + SCAN_CHAINS_TOP;
 
   // LLR pass-through
