@@ -132,7 +132,7 @@ route-$(1): build/$(1)/7_route.odb
 
 # repair against the extracted wires, and reroute of what it touched
 build/$(1)/stamps/eco.md5: FORCE | $$($(1)_ECO_SOURCE)
-	$$(call stamp,$$@,$$($(1)_ECO_SOURCE) flow/scripts/eco.tcl flow/extract_spef.tcl $$($(1)_SDC) $$(FLOW_HELPERS) $$($(1)_VIEWS))
+	$$(call stamp,$$@,$$($(1)_ECO_SOURCE) flow/scripts/eco.tcl $$(wildcard flow/$(1)_eco.tcl) flow/extract_spef.tcl $$($(1)_SDC) $$(FLOW_HELPERS) $$($(1)_VIEWS))
 
 build/$(1)/7_eco.odb: build/$(1)/stamps/eco.md5
 	@$$(call run_stage,$(1),eco,$$($(1)_ECO_SOURCE),$$@)

@@ -149,8 +149,11 @@ proc build_partition_trunk {pins} {
 # across two quarters, and hang together from the tap nearest their mean: split between
 # two taps, their paths lost the derating of about 400 ps of clock path that the two taps
 # do not share (-33.2 ps at global route, launch 506.8 ps late against capture 429.6 ps
-# early). Returns the taps' nets, the roots of the tree.
-set tap_clusters {{u_spine/g_queue* u_spine/u_arbiter* u_spine/grant_tag*}}
+# early). The spine's grant registers, which capture the arbiter's grants, belong to the
+# cone too: on another tap, the path from queue 0's match copy into grant[0] lost 131 ps
+# to the clock (-52.2 ps as routed on the RTL of 8bf4650, launch 589.9 ps late against
+# capture 438.0 ps early). Returns the taps' nets, the roots of the tree.
+set tap_clusters {{u_spine/g_queue* u_spine/u_arbiter* u_spine/grant*}}
 
 proc nearest_top_tap {top_taps x} {
   set nearest ""

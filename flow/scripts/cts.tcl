@@ -458,17 +458,37 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # Moving registers between the tree's own leaves was tried first: each move loaded the
 # new leaf and delayed its other registers, and as many registers ended outside as before.
 proc port_registers {} {
+  # At the top the scan ports are left out: their chains shift at 100 MHz under ten-cycle
+  # multicycles, and the ends of the chains, wherever the stitch put them, were taken off
+  # their trees onto leaves of their own (three of the spine's occupancy registers, off
+  # the spine's tap by up to 68 ps at the tree stage on the RTL of 8bf4650). The
+  # partition keeps its signed-off tree, built with its chain ends among its port
+  # registers.
+  set skipped [expr {$::level eq "top" ? {clk scan_en test_mode scan_in*} : {clk scan_en test_mode}}]
   set ports {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk scan_en test_mode}} {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $skipped {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
       lappend ports $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {$::level ne "top" || ![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
     }
   }
   set pins {}
   foreach end [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_property $end endpoint]
   }
-  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
                  -endpoint_path_count 1000] {
     lappend pins [get_property $end startpoint]
   }

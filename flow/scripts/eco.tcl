@@ -376,8 +376,10 @@ for {set round 1} {$round <= 1} {incr round} {
   # Setup keeps 20 ps: with 10 ps, a broadcast net re-buffered here to the four banks'
   # match registers came out 14 ps slower routed than estimated (-4.4 ps at sign-off).
   # The top's repair clones no gates: its clones' new nets ran up to 100 ps slower
-  # routed than estimated.
-  set setup_options [expr {$level eq "top" ? {-skip_gate_cloning} : {}}]
+  # routed than estimated. Nor does it remove buffers: on the top of the RTL of 8bf4650 its
+  # first move, a buffer removal after the slew repair's 128 buffers, stopped the stage
+  # in the incremental global route (GRT-0703, no segment at a pin's position).
+  set setup_options [expr {$level eq "top" ? {-skip_gate_cloning -skip_buffer_removal} : {}}]
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 \
     -max_utilization [expr {[max_utilization] + 5}] {*}$setup_options
   # The setup repair leaves hold buffers alone, so the paths that it could not close get
@@ -404,6 +406,10 @@ for {set round 1} {$round <= 1} {incr round} {
     buffer_heavy_pads 6.0
     repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
     shrink_hold_buffers 10 5
+  }
+  # A level's own last repairs, where it has them (flow/LEVEL_eco.tcl)
+  if {[file exists flow/${level}_eco.tcl]} {
+    source flow/${level}_eco.tcl
   }
 
   # Legalize the new and resized cells only. Every other cell is locked, so that no
