@@ -608,3 +608,13 @@ utilization. The record of each run is in the file named in the first column.
      - drc passes
      - 58,010 placed cells, 53.6%
      - ``31ee3b1``
+   * - ``top_head_copy``
+     - top
+     - route; ECO stopped (GRT-0703); a trial of select units stopped at placement
+     - -52.2
+     - -3,905
+     - -2.1
+     - 0
+     - 
+     - 25,180 cells at synthesis
+     - ``8bf4650``
