@@ -618,3 +618,23 @@ utilization. The record of each run is in the file named in the first column.
      - 
      - 25,180 cells at synthesis
      - ``8bf4650``
+   * - ``top_eight_chains``
+     - top
+     - ECO and GDS, flat timing; not signed off (255 router violations)
+     - -28.8
+     - -714
+     - -3.7
+     - 0
+     - 255 router violations
+     - 40,098 cells after the ECO, 74.4%
+     - ``8394ce6``
+   * - ``top_eight_chains`` (partition)
+     - partition
+     - rebuilt from an empty folder; sign-off in full on the current RTL, SIGNOFF PASS, 28 checks
+     - +6.3
+     - 0
+     - +2.7
+     - 
+     - drc passes
+     - 58,010 placed cells, 53.6%
+     - ``8394ce6``

@@ -12,7 +12,7 @@ the MBIST sequencer. 34 SRAMs in all.
 
 ![Routed partition](runs/partition_lane_budgets.png)
 
-The routed partition of record (`runs/partition_lane_budgets.rst`, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top on the current RTL, routed on it (strip on the north, four partitions below), is in [runs/top_tap_cluster.png](runs/top_tap_cluster.png).
+The routed partition of record (`runs/partition_lane_budgets.rst`, 116.2 x 175.0 um): table SRAMs in the north band, bank SRAMs in the south band. The top on the current RTL, routed on it (strip on the north, four partitions below), is in [runs/top_eight_chains.png](runs/top_eight_chains.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -35,17 +35,21 @@ writes, the registered status index and queue head valid (`2a8731b`); the
 registered MBIST busy flag (`43477c6`); the arbiter's rotation as a registered
 thermometer code (`4fa3583`); a decoder commit that no longer reads the
 units' busy flags (`e0faf77`); and a status output with a skid register behind
-its port register, and spine queue entries on no clock gate (`9f723b9`). The partition's input budgets on the shared lane
+its port register, and spine queue entries on no clock gate (`9f723b9`); two registered copies of each spine queue's head bank (`8bf4650`); and eight top scan chains in place of seven (`0cae4d0`). The partition's input budgets on the shared lane
 controls changed to 550 ps with a 30 ps min (`464e6ef`, plan and
 `doc/budgets.rst`). The partition of record is now the one built with those
 budgets (`runs/partition_lane_budgets.rst`); its sign-off run on `21ac9e9`
 ends **SIGNOFF PASS** with 28 checks passing (`runs/signoff_lane_budgets.rst`):
 setup +6.3 ps, hold +2.7 ps, static drop 0.50%.
 The top, routed on that partition's views, is not signed off (see the table
-and the open items). On the current RTL its clock tree hangs the spine's
-queues and arbiter from one top tap (`a34ac86`, `runs/top_tap_cluster.rst`),
-and its sign-off (`runs/signoff_tap_top.rst`) reads -33.1 ps setup on 32
-endpoints and -4.6 ps hold on 8.
+and the open items). Its last sign-off run, on the RTL of `d6c28a7`
+(`runs/signoff_tap_top.rst`), read -33.1 ps setup on 32 endpoints and -4.6 ps
+hold on 8. On the current RTL (`runs/top_eight_chains.rst`, `8394ce6`) the
+ECO ends at -28.8 ps setup and -3.7 ps hold, extracted, with 255 router
+violations left, so it was not taken to sign-off. The partition was rebuilt
+from an empty build folder on a newly provided machine and came out as the
+partition of record at every stage; its sign-off passed again on the current
+RTL (`runs/top_eight_chains.rst`).
 The table gives each target against the measured figure, with the run that
 gave it.
 
@@ -61,11 +65,11 @@ gave it.
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | +17.5 ps | `runs/partition_fourth.rst`, `b02317e` |
 | partition routed, extracted, sign-off | 0 ps setup and hold | setup +6.3 ps, hold +2.7 ps (every mode and corner) | `runs/signoff_lane_budgets.rst`, `21ac9e9` |
 | top, global route on the routed partition's views | 0 ps setup and hold | -30.8 ps setup, +8.8 ps hold (tree stage +9.8 ps, +14.9 ps) | `runs/top_layers.rst`, `7ebfcee` |
-| top routed, extracted, sign-off | 0 ps setup and hold | current RTL: -33.1 ps setup (32 of 8,010 endpoints, 407.4 ps in all), -4.6 ps hold (8 endpoints, 22.0 ps in all); best so far on an earlier RTL: -12.7 ps setup, -8.4 ps hold (`runs/signoff_regroup_top.rst`, not recorded) | `runs/signoff_tap_top.rst`, `d6c28a7` |
-| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist: -33.2 ps setup (the spine queue class), boundary setup -11.4 ps (`lane_wr_valid` and `llr_in` into partitions 2 and 3), -5.1 ps hold (`cfg_out_ready` into the status builder), boundary hold +6.1 ps; shift: -8.9 ps hold on the same class | `checks/flat_timing.py` on the partition of record and the top of `runs/top_tap_cluster.rst`, `a34ac86` |
+| top routed, extracted, sign-off | 0 ps setup and hold | current RTL, ECO, not signed off: -28.8 ps setup (TNS -714 ps), -3.7 ps hold, 255 router violations (`runs/top_eight_chains.rst`, `8394ce6`); last sign-off, RTL of `d6c28a7`: -33.1 ps setup (32 of 8,010 endpoints, 407.4 ps in all), -4.6 ps hold (8 endpoints, 22.0 ps in all); best so far on an earlier RTL: -12.7 ps setup, -8.4 ps hold (`runs/signoff_regroup_top.rst`, not recorded) | `runs/signoff_tap_top.rst`, `d6c28a7` |
+| flat timing across both levels, extracted | 0 ps setup and hold | func and mbist at SS: -36.5 ps setup at the boundary (`start_enable` into partition 3), -28.8 ps on the spine class; hold +6.8 ps in every mode and corner | `checks/flat_timing.py` on the partition and the top of `runs/top_eight_chains.rst`, `8394ce6` |
 | cells per partition (estimate) | about 24,000 | 52,801 synthesized, 58,030 placed (sign-off's count, seventh pass) | `runs/partition_fourth.rst`, `runs/signoff_seventh.rst` |
 | cells at the top (estimate) | about 13,000 | 23,285 synthesized, 28,485 routed cells | `doc/plan.rst` (Cells by unit), `checks/vt_share.py` on the top of `runs/top_layers.rst` |
-| scan chains | at most 400, within 10% | 16 x 388 to 389 per partition, 7 x 374 to 375 at the top; 71 chains shift at their lengths | `checks/scan_report.py`, `checks/scan_shift.py` on the final netlists of the seventh pass and the top on it |
+| scan chains | at most 400, within 10% | 16 x 388 to 389 per partition, 8 x 360 to 361 at the top (stitch report of `runs/top_eight_chains.rst`; 7 x 374 to 375 before the head copies); 71 chains shifted at their lengths on the seventh pass, the 72 of the current RTL not yet | `checks/scan_report.py`, `checks/scan_shift.py` on the final netlists of the seventh pass and the top on it |
 | partition outline | about 3:2 at 54%, die at most 20,400 um2 | 116.208 x 174.96 um, 20,332 um2, 53.6% routed | `checks/layout_figures.py` on the seventh pass, `runs/signoff_seventh.rst` |
 | channels between partitions | at most 12 um | 9.936 um | `runs/top_route.rst` |
 | SLVT share | at most 28% | partition 2.7% (seventh pass); top 5.2% | `checks/vt_share.py` |
@@ -73,7 +77,7 @@ gave it.
 | port-register skew | 50 ps | partition 30.2 ps, top 44.3 ps at SS (clocks check passes at both levels) | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 | static IR drop | 3% a rail, 1% partition and 2% top | partition 0.50% VDD, 0.43% VSS at 65.5 mW; top 1.48% at 280.0 mW | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 | DRC, LVS, routing, grid | as locked | pass at both levels (the partition of record; the top on the current RTL) | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
-| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record); top **SIGNOFF FAIL** on the current RTL, run in full and recorded: 27 checks pass (drc, lvs, electrical, clocks and ir among them), slack is open, and levels failed because the partition's report predated the top's RTL changes of `9f723b9` (the partition's sign-off then passed again on `31ee3b1`, and the levels check alone passes); each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
+| sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**, 28 checks (`21ac9e9`, the figures of record; again on the current RTL, `runs/top_eight_chains.rst`); top **SIGNOFF FAIL** on the RTL of `d6c28a7`, run in full and recorded: 27 checks pass (drc, lvs, electrical, clocks and ir among them), slack is open, and levels failed because the partition's report predated the top's RTL changes of `9f723b9` (the partition's sign-off then passed again on `31ee3b1`, and the levels check alone passes); each miss is in `signoff/pending` | `runs/signoff_lane_budgets.rst`, `runs/signoff_tap_top.rst` |
 
 ## Tools
 
@@ -105,18 +109,30 @@ Every miss of the sign-off runs is listed in `signoff/pending` with its figure.
 What is open, in the order it will be worked:
 
 - **Top timing** (the top's slack check). The top on the current RTL
-  (`runs/top_tap_cluster.rst`, sign-off `runs/signoff_tap_top.rst`) misses
-  setup by 33.1 ps on 32 endpoints and hold by 4.6 ps on 8.
-  - Setup: inside one spine queue, from its head entry through the ranks and
-    the grant into its own entries and count. The head entry's bits drive
-    about 64 arbiter loads through four buffers, 240 ps before the first
-    compare, so the next step is in the RTL (a copy of the head for the
-    compares, or the pairwise bank matches registered a cycle ahead).
-  - Hold: `cfg_out_ready` into the status builder's port registers. They hang
-    from the west tap 83 ps before the port reference at SS and 54 ps after
-    it at FF, so the same path keeps only 21.9 ps of setup, and the ECO gives
-    no delay cell under its 40 ps setup rule. On `runs/top_skid.rst` the class
-    closed (+5.9 ps).
+  (`runs/top_eight_chains.rst`, `8394ce6`) ends its ECO at -28.8 ps setup and
+  -3.7 ps hold, extracted; it was not signed off. The last sign-off run
+  (`runs/signoff_tap_top.rst`, RTL of `d6c28a7`) missed setup by 33.1 ps on 32
+  endpoints and hold by 4.6 ps on 8.
+  - Setup: from a spine queue's match copy through the ranks and the per-bank
+    grant counts into the arbiter's occupancy model. The head copies
+    (`8bf4650`) took 21.8 ps off that data path at placement; with the grant
+    registers on the spine's tap and the scan ends off the port-register step
+    (`8394ce6`) the clock now costs about 19 ps inside the cluster (40 ps on
+    `runs/top_head_copy.rst`, 131 ps into the grant registers). The ECO's
+    repair estimated +20.0 ps and came out at -28.8 ps once its new nets were
+    routed. Tried and not kept: the grant's select and the model's pick as
+    units of their own (-19.7 ps at placement against -0.1 ps).
+  - Hold: `cfg_out_ready` into the status builder's port registers. The ECO
+    now puts delay cells on the hold path's branches where the endpoint keeps
+    too little setup for one at its pin (`flow/top_eco.tcl`): +10 ps in the
+    estimate, -3.7 ps extracted on three endpoints.
+- **ECO router violations.** On the current RTL the ECO changes 805 cells and
+  reroutes 1,995 nets, and its detailed route ends with 255 violations in the
+  spine and the status builder (242 in a test at four threads on the route of
+  `runs/top_head_copy.rst`), unchanged by its two repair passes; it stopped
+  once at DRT-1231 on a register it had not touched. The cause is not traced.
+  The top's setup repair no longer removes buffers, since a removal stopped the
+  incremental global route (GRT-0703).
 - **Clock regrouping stage** (`flow/top_skew.tcl`, plan, Clock, reset and
   modes). It took the ECO of `runs/top_regroup.rst` from -19.5 to -12.7 ps,
   but on the two later routes it made the extracted setup worse although its
@@ -142,14 +158,12 @@ What is open, in the order it will be worked:
   and the top's flow SDC sets one, so repair buffers the broadcast into the
   partitions. A copy of the spine register for each pair of partitions is not
   built.
-- **Flat timing.** On the partition of record and the top of
-  `runs/top_tap_cluster.rst` it fails: -33.2 ps setup on the spine queue class,
-  -11.4 ps at the boundary (`lane_wr_valid[13]` and `llr_in[243]` into
-  partition 3), and -5.1 ps hold (-8.9 ps in shift) on the `cfg_out_ready`
-  class. The LLR class of `llr_in[148]` passed on `runs/top_skid.rst`
-  (+6.4 ps) after the ECO's step-down; there a lane-input hold class missed by
-  8.6 ps at FF instead. The boundary classes move with the top's tree, and
-  the top's own timing does not see them.
+- **Flat timing.** On the partition and the top of the current RTL
+  (`runs/top_eight_chains.rst`) it fails in func and mbist at SS: -36.5 ps at
+  the boundary (`start_enable` into partition 3), -28.8 ps on the spine class,
+  -24.2 ps at the boundary (`lane_wr_valid[14]` into partition 3); hold passes
+  in every mode and corner (+6.8 ps). The boundary classes move with the top's
+  tree, and the top's own timing does not see them.
 - **Hand-off views, MBIST and scan results.** `make handoff` ran on the final
   databases of the seventh pass and of the top routed on it (manifest in
   `doc/handoff_manifest.txt`, pin lists in `doc/pins/`); the gate-level MBIST
@@ -178,7 +192,9 @@ What is open, in the order it will be worked:
   `dee6800` in 3 h 16 min (`runs/make_signoff_dee6800.rst`): partition
   SIGNOFF PASS, top SIGNOFF OPEN, every figure as in the runs of record; it
   exits 2 on flat timing (and on the top's utilization target, which the
-  script no longer judges at the top). Not yet run on the current commit.
+  script no longer judges at the top). Not yet run on the current commit;
+  the partition was rebuilt from an empty folder stage by stage on the current
+  flow and came out as the record (`runs/top_head_copy.rst`).
 - **Mutant survivors** of the default draws are listed in `doc/test.rst`
   (Mutant survivors), each with its reason: 27 of 30 caught at each level
   after the bench's grant check and a new HSPA+ skip pattern (`f8b71cc`).
