@@ -63,7 +63,11 @@ status builder. It stopped once at DRT-1231 (``u_cfg_decoder/preproc_d1[17]``'s
 scan input, a register that the ECO had not touched), and its retry and two
 repair passes left the count at 255. A test of the same ECO at four threads on
 the route of ``runs/top_head_copy.rst`` ended the same way (242 violations,
-unchanged over two repair passes). The cause is not traced; the earlier ECO
+unchanged over two repair passes). Of the 228 violations that the final report names by net, 66 involve a net
+that the ECO made, 9 a supply net beside older nets, and 153 only nets that
+existed before the ECO (a comparison of the net names of the route and the
+ECO databases; whether those nets were among the 1,995 rerouted was not read).
+The cause is not traced; the earlier ECO
 with about 80 delay cells and no setup buffers ended clean. This top was not
 taken to sign-off, since its drc and routing checks would fail on those
 violations.
