@@ -13,6 +13,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Every BIST collar stays on the datapath, so the sequencer's paths to the
 # macro pins are timed in MBIST mode only. The register's QN is low when the
 # collar selects the sequencer.
+# The select rises with the sequencer's lead command, which carries no operation
+# (each collar asserts this), and falls after the last one, so no read or write
+# comes in a cycle in which it switches.
 set_case_analysis 1 [get_pins *collar_select_reg/QN]
 
 # drivers and loads
@@ -63,7 +66,11 @@ set_input_delay {*}$outside -max 450 [get_ports grant*]
 set_input_delay {*}$outside -min 0 [get_ports grant*]
 
 # north edge, reset, table reload and MBIST
-set control_inputs [get_ports {rst_n prm_valid prm_addr* prm_data* mbist_cmd* mbist_chain_shift}]
+# The reset input also closes the lane ready flops at the south edge a cycle ahead of
+# the second stage, so it keeps the broadcast's share of the cycle.
+set_input_delay {*}$outside -max 620 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set control_inputs [get_ports {prm_valid prm_addr* prm_data* mbist_cmd* mbist_chain_shift}]
 set_input_delay {*}$outside -max 720 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 720 [get_ports mbist_chain_out]

@@ -60,7 +60,11 @@ set_input_delay {*}$outside -max 450 [get_ports grant*]
 set_input_delay {*}$outside -min 0 [get_ports grant*]
 
 # north edge, reset, table reload and MBIST
-set control_inputs [get_ports {rst_n prm_valid prm_addr* prm_data* mbist_cmd* mbist_chain_shift}]
+# The reset input also closes the lane ready flops at the south edge a cycle ahead of
+# the second stage, so it keeps the broadcast's share of the cycle.
+set_input_delay {*}$outside -max 620 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set control_inputs [get_ports {prm_valid prm_addr* prm_data* mbist_cmd* mbist_chain_shift}]
 set_input_delay {*}$outside -max 720 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 720 [get_ports mbist_chain_out]

@@ -14,6 +14,9 @@ set_case_analysis 0 [get_ports test_mode]
 # are timed from the test command registers and the datapath's paths to them
 # are left to functional mode. The register's QN is low when the collar
 # selects the sequencer.
+# The select rises with the sequencer's lead command, which carries no operation
+# (each collar asserts this), and falls after the last one, so no read or write
+# comes in a cycle in which it switches.
 set_case_analysis 0 [get_pins *collar_select_reg/QN]
 
 # drivers and loads

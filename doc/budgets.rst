@@ -76,7 +76,15 @@ extraction):
      - 0
      - 250
      - up to 220 um to the spine and its grant logic, about 600 ps
-   * - ``rst_n``, ``prm_*``, ``mbist_cmd``, ``mbist_chain_shift``, ``mbist_chain_out``
+   * - ``rst_n``
+     - north
+     - 620
+     - 0
+     - 350
+     - the top's first reset stage and about 360 um from the west end of the
+       strip to the far partition, about 430 ps; inside, the pin also reaches
+       the lane ready flops at the south edge through one gate
+   * - ``prm_*``, ``mbist_cmd``, ``mbist_chain_shift``, ``mbist_chain_out``
      - north
      - 720
      - 0

@@ -3,8 +3,10 @@
 // HSPA+ walks the R x C matrix (column by column in the interleave direction, row by row in the
 // deinterleave direction), reads its own copy of the prime-field table once per address, reduces
 // j r or log r^-1 modulo p-1, forms the destination index and divides it by W in an eleven-stage
-// pipeline that stalls as a whole on addr_ready. After each run the AGU goes on with the opposite
-// direction, so that a start in the predicted direction finds its first addresses queued.
+// pipeline that stalls as a whole on addr_ready. After each run the AGU goes on with the run it
+// predicts, so that a start in that direction finds its first addresses queued. LTE predicts the
+// opposite direction. HSPA+ always predicts the deinterleave direction, since a deinterleave run
+// started cold is the slower of the two.
 module agu_lane
   import ilv_pkg::*;
   import agu_pkg::*;
@@ -301,7 +303,7 @@ module agu_lane
     end
     else if (tables_valid && claimed_done) begin
       load = 1'b1;
-      load_dir = ~gen_dir;
+      load_dir = hspa ? 1'b0 : ~gen_dir;
       load_claimed = 1'b0;
     end
   end

@@ -280,6 +280,7 @@ module interleaver_partition
     lane_port u_port (
       .clk(clk),
       .rst(rst),
+      .rst_n_early(rst_n),
       .lane_wr_valid(lane_wr_valid[lane]),
       .lane_wr_value(lane_wr_value[VALUE_W*lane +: VALUE_W]),
       .lane_wr_ready(lane_wr_ready[lane]),

@@ -9,6 +9,7 @@ module lane_port
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_n_early,
 
   // lane, south edge
   input  logic                lane_wr_valid,
@@ -85,12 +86,13 @@ module lane_port
 
   // ready
   // The lane's valid enters the ready flop unregistered, so a missed ready cycle
-  // blocks the grant that arrives in the same cycle.
+  // blocks the grant that arrives in the same cycle. The first reset stage closes the
+  // port a cycle ahead of rst, so that no write moves while the registers are in reset.
   assign grant_ready = grant & (grant_tag == epoch);
   assign grant_ok = grant_in & (grant_tag_in == epoch);
   assign accept = lane_wr_ready & lane_wr_valid;
   assign miss = lane_wr_ready & ~lane_wr_valid;
-  assign ready_next = grant_ready & ~miss & ~addr_flush;
+  assign ready_next = grant_ready & ~miss & ~addr_flush & rst_n_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -43,6 +43,7 @@ module mbist_seq
 
   typedef enum logic [2:0] {
     IDLE,
+    LEAD,
     TEST,
     DRAIN,
     SHIFT,
@@ -181,11 +182,14 @@ module mbist_seq
       case (state)
         IDLE: begin
           if (start) begin
-            state <= TEST;
+            state <= LEAD;
             element <= '0;
             address <= '0;
             second_op <= 1'b0;
           end
+        end
+        LEAD: begin
+          state <= TEST;
         end
         TEST: begin
           if (issue_read && has_write) begin
@@ -236,6 +240,11 @@ module mbist_seq
     else begin
       mbist_cmd <= '0;
       mbist_chain_shift <= (state == SHIFT);
+      // One command with no operation ahead of the first March write, so that every
+      // collar has switched its macro pins to the test side a cycle before it writes.
+      if (state == LEAD) begin
+        mbist_cmd[CMD_ACTIVE] <= 1'b1;
+      end
       if (state == TEST) begin
         mbist_cmd[CMD_ACTIVE] <= 1'b1;
         mbist_cmd[CMD_READ] <= issue_read;
@@ -336,7 +345,7 @@ module mbist_seq
     else if (state == IDLE) begin
       busy <= start;
     end
-    else if (!(state inside {TEST, DRAIN, SHIFT}) && capture_delay == '0) begin
+    else if (!(state inside {LEAD, TEST, DRAIN, SHIFT}) && capture_delay == '0) begin
       busy <= 1'b0;
     end
   end

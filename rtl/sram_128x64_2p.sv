@@ -73,6 +73,20 @@ module sram_128x64_2p
     end
   end
 
+  // select before operation
+  // The func and mbist constraints hold collar_select constant, so the macro pins may
+  // switch sides only in a cycle in which the collar issues no test operation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen && mbist_cmd[CMD_ACTIVE] && !collar_select) begin
+      assert (!(command_in_range && (mbist_cmd[CMD_WRITE] || mbist_cmd[CMD_READ]))) else $error("collar select rises together with a test operation");
+    end
+  end
+
   always_ff @(posedge clk) begin
     test_data_even <= mbist_cmd[CMD_DATA_EVEN];
     test_data_odd <= mbist_cmd[CMD_DATA_ODD];

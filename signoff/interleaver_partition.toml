@@ -76,7 +76,7 @@ input_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.720]
+input_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = "prm_*"
