@@ -1,5 +1,11 @@
-# The top's last repairs in the ECO stage, sourced by flow/scripts/eco.tcl after the
-# level's common repairs and before the legalization of the new cells.
+# The top's settings and last repairs in the ECO stage, sourced by flow/scripts/eco.tcl.
+# level_eco_repairs runs after the common repairs and before the new cells are legalized.
+
+# No setup repair at the top. Its buffers in the spine and the status builder left
+# 242 and 255 router violations that two repair passes did not change (runs
+# top_head_copy and top_eight_chains) for 4 ps of setup, where an earlier ECO with
+# about 80 delay cells and no setup buffers had routed clean.
+set eco_setup_repair 0
 
 # Hold endpoints that the endpoint delay cells left, because the endpoint keeps too
 # little setup for a delay cell at its own pin, get one on a branch of the hold path:
@@ -96,4 +102,6 @@ proc pad_hold_branches {hold_margin setup_margin} {
   return $padded
 }
 
-pad_hold_branches 10 20
+proc level_eco_repairs {} {
+  pad_hold_branches 10 20
+}

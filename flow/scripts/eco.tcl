@@ -327,6 +327,12 @@ proc worst_slacks {} {
   return [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
 
+# A level's own settings and last repairs, where it has them (flow/LEVEL_eco.tcl)
+set eco_setup_repair 1
+if {[file exists flow/${level}_eco.tcl]} {
+  source flow/${level}_eco.tcl
+}
+
 set flow_in $::env(FLOW_IN)
 set slew_margin [expr {$level eq "top" ? 30 : 20}]
 set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
@@ -380,8 +386,10 @@ for {set round 1} {$round <= 1} {incr round} {
   # first move, a buffer removal after the slew repair's 128 buffers, stopped the stage
   # in the incremental global route (GRT-0703, no segment at a pin's position).
   set setup_options [expr {$level eq "top" ? {-skip_gate_cloning -skip_buffer_removal} : {}}]
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 \
-    -max_utilization [expr {[max_utilization] + 5}] {*}$setup_options
+  if {$eco_setup_repair} {
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 \
+      -max_utilization [expr {[max_utilization] + 5}] {*}$setup_options
+  }
   # The setup repair leaves hold buffers alone, so the paths that it could not close get
   # the step-down again (at the top after the last repair, see estimate_beside_extraction).
   if {$level ne "top"} {
@@ -407,9 +415,8 @@ for {set round 1} {$round <= 1} {incr round} {
     repair_design -slew_margin $slew_margin -max_utilization [expr {[max_utilization] + 5}]
     shrink_hold_buffers 10 5
   }
-  # A level's own last repairs, where it has them (flow/LEVEL_eco.tcl)
-  if {[file exists flow/${level}_eco.tcl]} {
-    source flow/${level}_eco.tcl
+  if {[info procs level_eco_repairs] ne ""} {
+    level_eco_repairs
   }
 
   # Legalize the new and resized cells only. Every other cell is locked, so that no
