@@ -102,6 +102,8 @@ proc pad_hold_branches {hold_margin setup_margin} {
   return $padded
 }
 
+# The branch cells aim at 20 ps of estimated hold: at 10 ps the cfg_out_ready class came
+# out at -3.7 ps extracted (run top_eight_chains).
 proc level_eco_repairs {} {
-  pad_hold_branches 10 20
+  pad_hold_branches 20 20
 }
