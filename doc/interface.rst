@@ -138,11 +138,11 @@ order. ``lane_wr_ready`` comes from a register. The block raises it only for
 cycles that the spine has reserved for the lane's next value, and never for more
 values than the lane's share.
 
-A lane may hold ``lane_wr_valid`` low at any time. If it does so in a cycle where
-ready is high, that reservation is lost, and ready is low in the next cycle
-whatever was granted for it. Ready then stays low for at least the next four
-cycles, until the lane's reservations have been made again, starting from the
-value that did not move. A value that moved is never lost or repeated.
+A lane may hold ``lane_wr_valid`` low at any time. If it does so in a cycle c
+where ready is high, that reservation is lost. Ready is then low in cycles c+1
+to c+4 at least, whatever was granted for them, and stays low until the lane's
+reservations have been made again, starting from the value that did not move.
+A value that moved is never lost or repeated.
 
 An accepted write is in its bank's write FIFO six edges after the cycle in which
 it moved (the edge that ends that cycle is the first), and in the bank SRAM
@@ -178,24 +178,28 @@ cycle 0, the block admits starts
 - not at all after reset until such a CONFIG, and not from cycle 4 after such an
   MBIST packet until the next CONFIG.
 
-The block takes the words of a packet only once it has answered the packet
-before, so at most one CONFIG or MBIST is in progress. Such a packet commits in
-cycle 4 after its last word if the block is not configured (status bit 0 clear).
+The block takes the words of a packet only once the last word of its answer to
+the packet before has moved, so at most one CONFIG or MBIST is in progress.
+Such a packet commits in cycle 4 after its last word if the block is not
+configured (status bit 0 clear).
 A configured block commits it in the first cycle k from cycle 4 on such that
 neither cycle k-1 nor cycle k lies in a busy span, which runs from
 the cycle after a taken ``lane_start`` to the cycle after the one in which its
 ``lane_done`` rises. A start taken before k runs its whole half-iteration first,
 and the packet waits for its ``lane_done``. A start taken in cycle k or later
-(CONFIG only) waits for CONFIG DONE and for the tables of its block.
+(CONFIG only) waits until the tables of its block are loaded. Its
+``lane_wr_ready`` can therefore rise up to 13 cycles before the CONFIG DONE
+header is valid on ``cfg_out``.
 
 Example: with the block configured and idle, an MBIST packet's only word moves
 in cycle 10. A ``lane_start`` in cycle 13 is taken, and the MBIST runs after its
 ``lane_done``. One in cycle 14 is ignored, and the MBIST commits in cycle 14.
 Had a CONFIG's last word moved in cycle 10 instead, the start in cycle 14 would
-be taken and would wait for CONFIG DONE.
+be taken and would wait for the tables of its block.
 
 ``lane_block`` selects the code block: 0 for the first code-block size of the
-transport block, 1 for the second. When the partitions' local tables already
+transport block, 1 for the second. ``lane_block`` must be 0 unless the CONFIG
+gave two code-block sizes. When the partitions' local tables already
 hold that block, the half-iteration starts at once. Otherwise the block first
 reloads the local tables from the top table of that block, which takes
 about 260 cycles, and ``lane_wr_ready`` stays low until the reload has ended.
@@ -257,12 +261,14 @@ polynomial of pi, all reduced mod K (unused higher differences are 0). They
 follow from f1 and f2 of 3GPP TS 36.212, Table 5.1.3-3. For example, K = 40
 (f1 = 3, f2 = 10) gives d1 = 13, d2 = 20.
 
-A CONFIG packet has 1 or 2 payload words for HSPA+ and 7 or 14 for LTE. After a
-CONFIG the block derives both code blocks' tables into the two top tables, loads
-block 0 into the partitions, lets the address generators fill their queues for a
-first half-iteration with ``lane_dir`` = 0, and then sends a CONFIG DONE packet.
-A ``lane_start`` before that waits. Preprocessing takes about 6,200 cycles per
-LTE 6,144 block and about 2,100 per HSPA+ 5,114 block.
+A CONFIG packet has 1 or 2 payload words for HSPA+ and 7 or 14 for LTE. Bits
+that no field names are ignored. After a CONFIG the block derives both code
+blocks' tables into the two top tables, loads block 0 into the partitions, lets
+the address generators fill their queues for a first half-iteration with
+``lane_dir`` = 0, and then sends a CONFIG DONE packet.
+A ``lane_start`` taken before CONFIG DONE waits until the tables of its block
+are loaded (Half-iterations). Preprocessing takes about 6,200 cycles per LTE
+6,144 block and about 2,100 per HSPA+ 5,114 block.
 
 Status packets
 --------------
@@ -294,13 +300,21 @@ Status packets
    * - Bits
      - Field
    * - 0
-     - Configured (tables valid)
+     - Configured. Set with CONFIG DONE, and clear from the commit of a
+       CONFIG or MBIST packet and after reset. A ``lane_block`` reload leaves
+       it set.
    * - 1
-     - Busy: a half-iteration, preprocessing or reload is running
+     - Busy. Set when, in the cycle before the header is first valid, a
+       half-iteration runs (from the second cycle after its taken
+       ``lane_start``, also while it waits for its tables, to the cycle after
+       its ``lane_done`` rises), or preprocessing or a reload runs.
    * - 2
      - MBIST found a failing macro (0xA2 only)
    * - [11:8]
-     - Error code (0xAE only): 1 unknown opcode, 2 wrong length, 3 K out of range
+     - Error code (0xAE only): 1 unknown opcode, 2 wrong length, 3 K out of
+       range (HSPA+ outside 40 to 5,114, LTE not one of the sizes of 3GPP TS
+       36.212, Table 5.1.3-3). A packet with several faults gets the lowest of
+       their codes.
 
 MBIST result word m is {m[7:0], 15 zero bits, fail, first failing address[7:0]}.
 Macros 8p to 8p+3 are the AGU tables of lanes 4p to 4p+3, macros 8p+4 to 8p+7 the
@@ -327,17 +341,25 @@ Where requests meet
      - The reserved slot passes empty; ready falls, and the lane's later
        reservations are made again from the unused value.
    * - ``lane_start`` while a reload or preprocessing runs
-     - The half-iteration waits for it to end; ``lane_wr_ready`` stays low.
+     - The half-iteration waits until the tables of its block are loaded, and
+       ``lane_wr_ready`` stays low until then. After a CONFIG that can be up
+       to 13 cycles before the CONFIG DONE header (Half-iterations).
    * - ``lane_start`` while a half-iteration runs
      - Ignored.
    * - ``lane_start`` around a CONFIG or MBIST packet
      - A start taken before the packet commits runs first (Half-iterations). A
-       later start waits for CONFIG DONE after a CONFIG, and is ignored from
-       cycle 4 after an MBIST packet's last word until the next CONFIG.
-   * - A CONFIG packet while a half-iteration runs
-     - Held (``cfg_in_ready`` low after its header) until ``lane_done``.
+       later start waits for the tables of its block after a CONFIG, and is
+       ignored from cycle 4 after an MBIST packet's last word until the next
+       CONFIG.
+   * - A CONFIG or MBIST packet, malformed or not, while a half-iteration or a
+       reload runs
+     - Held. ``cfg_in_ready`` stays low after its header while a
+       half-iteration or reload runs, also one that starts after the header,
+       so a CONFIG waits for a pause between half-iterations. The ERROR for a
+       malformed packet follows the hold.
    * - A status packet is pending and ``cfg_out_ready`` is low
-     - The status word holds; no further packet is accepted until it moves.
+     - The status word holds. No word of a further packet is taken until the
+       last word of the answer has moved.
    * - A malformed packet
      - Discarded up to its last word, then an ERROR packet.
    * - Reads in the first cycles after ``lane_start``
@@ -347,6 +369,9 @@ Where requests meet
    * - MBIST while a half-iteration runs
      - The MBIST waits for ``lane_done``. After MBIST the tables are invalid
        until the next CONFIG.
+   * - Reads during MBIST
+     - Answered as at any other time, with undefined data. MBIST overwrites
+       every SRAM word.
 
 Reset
 -----
@@ -365,16 +390,23 @@ registers ends that cycle. The ports close as follows.
      - Low from
    * - ``cfg_in_ready``, ``cfg_out_valid``
      - cycle c+1
-   * - ``lane_wr_ready``, ``lane_rd_valid``, ``lane_done``
+   * - ``lane_wr_ready``
+     - cycle c+2
+   * - ``lane_rd_valid``, ``lane_done``
      - cycle c+3
 
-With ``rst_n`` high again in cycle r, they are low at least until cycle r+2. The lane ports
-take only the registered reset, so ``lane_wr_ready`` and ``lane_rd_valid`` can
-still be high in cycles c+1 and c+2. A write that moves then is dropped like
-the rest of the FIFOs' contents, and a read issued from cycle c on is not
-answered. A reset empties the FIFOs and the reservations, clears the
-configuration (a CONFIG is needed again) and leaves the SRAM contents as they
-are. Configuration words are accepted from edge r+3. Reads are served from the first ``lane_start`` after the reset
+With ``rst_n`` high again in cycle r, they are low at least until cycle r+2.
+``lane_wr_ready`` is also closed by the partition's reset input, the top's
+first stage, so it is low from cycle c+2 and no write is taken while the logic
+behind the port is in reset. A write that moves in cycle c or c+1 is dropped
+like the rest of the FIFOs' contents. ``lane_rd_valid`` takes only the registered
+reset, so it can still be high in cycles c+1 and c+2, and a read issued from
+cycle c on is not answered. A reset empties the FIFOs and the reservations,
+clears the configuration (a CONFIG is needed again) and leaves the SRAM
+contents as they are. The first half-iteration after a reset reads the half
+that the second, fourth (and so on) half-iterations after the previous reset
+wrote. The LLR stage has no reset. Configuration words are accepted from edge
+r+3. Reads are served from the first ``lane_start`` after the reset
 on; before it ``lane_rd_valid`` stays low.
 
 Partition ports
@@ -382,8 +414,9 @@ Partition ports
 
 Each partition ``interleaver_partition`` holds lanes 4p to 4p+3 and banks 4p to
 4p+3. Every port is registered next to its pin, except the LLR stage's input and
-output, the grants and the scan ports. ``bcast`` passes a bank-match decode of
-three gate levels before its register, within the partition's 250 ps of the
+output, the grants, ``rst_n`` (which also closes the lane ready registers) and
+the scan ports. ``bcast`` passes a bank-match decode of
+three gate levels before its register, within the partition's 350 ps of the
 broadcast cycle.
 
 .. list-table::

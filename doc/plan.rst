@@ -183,7 +183,7 @@ port accepts takes exactly six edges to its write buffer:
 The match decode in front of the broadcast input register is a few gates: the
 request's valid bit, bank[3:2] compared with the partition number and a decode
 of bank[1:0]. The partition number is a register written by the reload, so the
-decode sits inside the 250 ps that the partition keeps of the broadcast's
+decode sits inside the 350 ps that the partition keeps of the broadcast's
 cycle (partition port budgets). Each crossbar slice then needs only the sixteen
 match bits of its bank. It ranks them with a prefix count, selects the request
 of rank k for slot k and registers the result. A payload bit of the broadcast
@@ -430,10 +430,11 @@ Address generation
 
 Each lane has its own AGU in its partition. The AGU produces one (bank, offset)
 pair per cycle into the lane's address queue. While idle it fills the queue with
-the first addresses of the next half-iteration in the expected direction, which
-is the opposite of the last one (0 after a reload). A start in the other
-direction empties the queue and begins again, which costs the AGU's pipeline
-latency once.
+the first addresses of the next half-iteration in the expected direction. For
+LTE that is the opposite of the last one, and for HSPA+ it is always direction 0
+(also after a reload), because a cold start of the HSPA+ deinterleave run is the
+slower of the two. A start in the other direction empties the queue and begins
+again, which costs the AGU's pipeline latency once.
 
 LTE
 ~~~
@@ -687,12 +688,16 @@ Sizes and margins
      - 321 writes per lane, plus the same start and end, plus the cycles lost
        to bank conflicts and pruned positions, which the FIFO depth bounds.
    * - FIFO depth
-     - LTE needs at most one entry per bank. HSPA+ 5,114 in natural order gives
-       387, 352, 339 and 339 cycles at depths 8, 16, 24 and 32 (model and unit
-       bench agree). One entry costs about 180 cells a bank. No depth brings the
-       partition near the estimated 24,000 cells, because the four AGUs alone
-       take about 21,500, so the depth is set by the HSPA+ figure: 24 gives 13
-       cycles of margin where 16 gives none.
+     - LTE needs at most one entry per bank. In any order of directions
+       HSPA+ 5,114 takes at most 387, 352, 350 and 350 cycles at depths 8, 16,
+       24 and 32, and direction 0, the slower one with a full queue, 387, 352,
+       342 and 342. These are the top bench's workload on the RTL of
+       ``838d44a`` with the depth changed in a copy (the bench's grant check,
+       written for 24 entries, fails at 8 and 16). One entry costs about 180
+       cells a bank. No depth brings the partition near the estimated 24,000
+       cells, because the four AGUs alone take about 21,500, so the depth is
+       set by the HSPA+ figure: 24 meets 352 in every order with 2 cycles of
+       margin, 16 with none, and 8 misses it.
    * - Read latency
      - Offset register, SRAM read, read-data register: 3 cycles against 4.
    * - Power
@@ -812,9 +817,12 @@ the placed and clock-tree runs of the partition and the placed top:
        cycle
      - Their enables came straight from input ports and became clock gates
        with a 720 ps input budget against an early gate clock.
-   * - Lane ready and read valid take the registered reset
-     - The raw ``rst_n`` port crossed the partition to the south edge. The lane
-       ports now close from cycle c+3 of a reset (interface, Reset).
+   * - Lane read valid takes the registered reset. Lane ready also takes the
+       partition's ``rst_n`` input, with an input budget of 620 ps.
+     - The raw ``rst_n`` port crossed the partition to the south edge within
+       the 250 ps that a 720 ps budget leaves. Ready must close from cycle c+2
+       of a reset (interface, Reset), so ``rst_n`` now has the broadcast's
+       share and the partition keeps 350 ps for that path.
    * - Reservation bank and tag in the lane port load every cycle
      - Their clock-gate enable cone was about 870 ps at the slow corner.
    * - The packet decoder uses only the registered ``lane_start``
@@ -1011,6 +1019,23 @@ test, and is added to the table below with it.
        (``runs/top_head_copy.rst``) made seven chains of 411 and 412 flops
        against the limit of 400, since the 128 copy registers bring the top
        to 2,881 flops.
+   * - The partition's ``rst_n`` input closes every lane's ready register, so
+       ``lane_wr_ready`` is low from cycle c+2 of a reset.
+     - Failing test: with ``rst_n`` low in cycle c while all lanes write, the
+       bench's reset run saw ``lane_wr_ready`` high in cycles c+1 and c+2. The
+       writes taken in c+2 moved while the registered reset was high.
+   * - For HSPA+ the AGU fills its queue for direction 0 after every run, in
+       place of the opposite direction.
+     - Failing test: an HSPA+ 5,114 half-iteration in direction 0 started
+       after one in direction 0 took 354 cycles against the limit of 352 in
+       the bench's workload, and 350 in direction 1 after direction 1.
+   * - The MBIST sequencer sends one command with ``CMD_ACTIVE`` and no
+       operation ahead of element 0.
+     - Failing test: the func and mbist SDCs hold each collar's select
+       constant, which was false in the cycle of the first w0, since the
+       select rose together with the write. An assertion in each collar that
+       no test operation comes with a rising select failed in the bench's
+       MBIST run on the sequencer without that cycle.
 
 The macro models in ``rtl/models`` are simulation views of the kit's SRAMs.
 Their fault options, chosen by plusargs and off by default, are bench

@@ -3,17 +3,19 @@ Memory test and scan
 
 The block is tested in two ways. The 34 SRAMs are tested at speed by the MBIST
 sequencer in the top strip, which a packet on the configuration stream starts.
-The logic is full scan: every flop of both levels is a scan flop on one of 67
+The logic is full scan: every flop of both levels is a scan flop on one of 72
 chains, and the chains of a partition stay inside it.
 
 MBIST
 -----
 
 An MBIST packet (opcode 0x30, no payload) is committed once the block is idle,
-like a CONFIG. The sequencer then sends one operation per cycle as a registered
-command, which reaches every collar through the top's broadcast stage and each
+like a CONFIG. The sequencer then sends a registered command in every cycle,
+which reaches every collar through the top's broadcast stage and each
 partition's north-edge register, so all 34 collars follow it in lockstep. The
-test has two parts:
+first command has ``CMD_ACTIVE`` set and no operation, so that every collar's
+select has switched its macro pins to the test side a cycle before the first
+March write. One operation per cycle follows, in two parts:
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +62,13 @@ word 150, because up (r0, w1) finds the stuck-at-1 before up (r1, w0) reaches
 word 100. A write-mask bit stuck enabled shows only in the byte-mask test, so a
 bank with such a fault and a stuck bit reports the stuck bit's word.
 
-The result packet leaves 3,677 cycles after the MBIST word is accepted, against
-the specification's limit of 4,000 (bench ``test=mbist`` on the RTL, and every
-gate-level run below). The 3,584 operation cycles take most of that, and the
-rest is the commit, the command and compare pipeline and the 72-cycle shift of
-the result chains. After MBIST the tables are invalid until the next CONFIG.
+The result packet left 3,677 cycles after the MBIST word was accepted, against
+the specification's limit of 4,000, in bench ``test=mbist`` on the RTL and in
+every gate-level run below. These runs were made on a sequencer without the
+lead command, which adds one cycle to the count. The 3,584 operation cycles
+take most of the time, and the rest is the commit, the lead command, the
+command and compare pipeline and the 72-cycle shift of the result chains.
+After MBIST the tables are invalid until the next CONFIG.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -135,15 +139,45 @@ Every flop is a scan flop (``SDFHx1``), swapped in after floorplan and stitched
 after global placement. The stitch orders each level's flops along a
 serpentine of 2 um bands and cuts the order into chains of equal length, so
 each chain covers a compact region of one partition or of the top strip. A
-partition's chains use its own scan ports, and the top connects them to its
-ports ``scan_in[15p+i]`` and ``scan_out[15p+i]`` through buffers only.
+partition's chains use its own scan ports, and the top connects chain i of
+partition p to its ports ``scan_in[16p+i]`` and ``scan_out[16p+i]`` through
+buffers only. The top's own chains use ports 64 to 71.
+
+.. list-table:: Scan chains as planned at synthesis
+   :header-rows: 1
+   :widths: 20 12 28 15 25
+
+   * - Level
+     - Chains
+     - Planned length (flops)
+     - Flops
+     - Top ports
+   * - each partition
+     - 16
+     - 388 and 389
+     - 6,222
+     - 16p to 16p+15
+   * - top strip
+     - 8
+     - 360 and 361
+     - 2,881
+     - 64 to 71
+   * - block
+     - 72
+     - 360 to 389
+     - 27,769
+     -
+
+The planned lengths are the stitch's equal cut of each level's synthesized
+flops (commit ``0cae4d0`` for the top), not traced chains. No chain report or
+shift simulation has been run on a database with eight top chains.
 
 The gate-level MBIST runs and the chain report below were made on the final
 databases of the seventh partition pass and of the top routed on it (runs
 ``signoff_seventh`` and ``top_layers``, commit ``7ebfcee`` of the flow), with
-16 chains a partition.
+16 chains a partition and seven in the top, 71 in all.
 
-.. list-table:: Scan chains of the final databases (run ``scan_report``)
+.. list-table:: Scan chains of the final databases with seven top chains (run ``scan_report``)
    :header-rows: 1
    :widths: 20 12 28 15 25
 
@@ -172,12 +206,16 @@ databases of the seventh partition pass and of the top routed on it (runs
    :header-rows: 1
 
    * - Limit
-     - Measured
+     - Planned, 72 chains
+     - Measured, 71 chains (``scan_report``)
    * - At most 400 flops a chain
      - 389
+     - 389
    * - Lengths within 10% of each other
+     - 360 to 389, the longest 8.1% over the shortest
      - 374 to 389, the longest 4.0% over the shortest
    * - Each chain within one partition or the top
+     - by construction, since the stitch cuts each level's flops separately
      - All 71 chains, traced pin to pin through the final databases
 
 ``make check-scan-report`` (``checks/scan_report.py``) traces every chain from
@@ -206,7 +244,7 @@ Test mode
      - Effect in the final netlists
    * - ``scan_en`` high
      - Every scan flop takes its scan input, and every clock gate is open, so
-       every flop shifts. The test enable of all 1,127 clock gates traces back
+       every flop shifts. The test enable of every clock gate traces back
        to ``scan_en``.
    * - ``scan_en`` low, ``test_mode`` high
      - Capture. Each clock gate follows its functional enable, which comes from
