@@ -277,8 +277,9 @@ Mutant survivors
 
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more
 in control logic at each level, and the bars are 26 and 14 caught. The draws
-below are the default ones, run on the bench of commit ``176a4b3``
-(``signoff --only bench,coverage,mutants``). Both levels pass. Each survivor
+below are the default ones, run on the RTL of ``838d44a`` with the bench that
+follows it, before that bench's MBIST header checks were added
+(``signoff --only lock,design,bench,coverage,mutants``). Both levels pass. Each survivor
 is given with the reason that no test catches it. No reason has been proved,
 so every one of them rests on reasoning from the RTL, and where a run
 supports it, that run is named.
@@ -301,9 +302,18 @@ before), bit 7 of the merged byte of slot 20 in byte lane 5 stuck at 0
 from a search of random skip patterns over HSPA+ sizes, with a monitor of
 the buffers on the RTL.
 
-Top: 27 of 30 and 17 of 20 caught.
+Top: 26 of 30 and 17 of 20 caught.
 
-- 26: ``preproc.sv`` line 506, bit 1 of the ``HSPA_BASE`` case constant
+- 10: ``mbist_seq.sv`` line 348, the state term of the busy flag's clear
+  stuck at 1, so the flag clears one cycle late after each MBIST. In that
+  cycle the decoder is still waiting for the sequencer's done, and no status
+  header is formed until two cycles later, so no port differs. All twelve
+  bench runs, with the MBIST header checks, pass on the mutant, and a copy of
+  the bench that ran an unmutated top beside it on the same inputs found no
+  port difference in any run (one cycle of differing busy per MBIST). The
+  flag's assertion would catch it, but the mutants check leaves assertions
+  out.
+- 27: ``preproc.sv`` line 506, bit 1 of the ``HSPA_BASE`` case constant
   inverted, so the first pass over the table never yields the port to the
   slot writer. The row unit's slot writes then wait for the second pass,
   which yields as before, and every table word ends up the same. Only the
@@ -311,7 +321,7 @@ Top: 27 of 30 and 17 of 20 caught.
   40 and 78, 93 and 150, 160 and 530 of ``test=small``, and no later for
   5,114. The specification gives the preprocessing time only roughly, so no
   check at the ports can tell the two apart.
-- 27: ``preproc.sv`` line 1150, ``modulus[5]`` stuck at 0 in the prime
+- 28: ``preproc.sv`` line 1150, ``modulus[5]`` stuck at 0 in the prime
   compare. When p-1 has bit 5 set, a candidate prime up to 32 below p-1
   makes the row unit start a needless division, but it moves on to
   Euclid's algorithm all the same, and the first division there starts the
@@ -320,25 +330,25 @@ Top: 27 of 30 and 17 of 20 caught.
   and the readies, ``lane_done`` and the status stream match the RTL's in
   every cycle. The divider's assertion against a start while busy would
   flag it, but the mutants check leaves assertions out.
-- 29: ``sram_256x32_1p.sv`` line 77, ``macro_ce`` of the table of lane 3 in
+- 30: ``sram_256x32_1p.sv`` line 91, ``macro_ce`` of the table of lane 3 in
   partition 0 stuck at 1. In functional use this only adds reads in idle
   cycles, and nothing takes their data, because the address generator keeps
   its own copy of each table word it uses. It also lets the macro work while
   ``test_mode`` is high, which only a scan capture with the tables in use
   could show. The bench keeps ``test_mode`` low, as the interface asks for
   functional use.
-- 92 (control): ``cfg_decoder.sv`` line 298, ``configured`` stuck at 1 in
+- 92 (control): ``cfg_decoder.sv`` line 305, ``configured`` stuck at 1 in
   ``half_active``. An unconfigured decoder waits to commit only after a reset
   or an MBIST, when the start level is closed, and it commits one cycle after
   it enters the wait, before a level opened by the waiting CONFIG can take a
   start. So no input reaches a cycle in which the term decides, and the term
   stays as a guard.
-- 96 (control): ``agu_lane.sv`` line 501, the S6 read term of
+- 96 (control): ``agu_lane.sv`` line 503, the S6 read term of
   ``table_read`` stuck at 1 (lane 2 of partition 1), so the table is read in
   every cycle in which it is not written. The address generator takes a
   table word only in the cycle after the read that its own item made, or
   from its held copy after a stall, so the extra reads reach no output.
-- 97 (control): ``agu_lane.sv`` line 263, ``table_write`` stuck at 1 in the
+- 97 (control): ``agu_lane.sv`` line 265, ``table_write`` stuck at 1 in the
   load of the lane slots (lane 3 of partition 1), which then load whenever
   the bus address matches a slot. The reload puts a slot address on the bus
   only as a valid table word, and between writes the bus rests on the status
@@ -348,7 +358,7 @@ Top: 27 of 30 and 17 of 20 caught.
 
 Partition: 27 of 30 and 19 of 20 caught.
 
-- 18: ``agu_lane.sv`` line 508, ``table_held`` set instead of cleared by
+- 18: ``agu_lane.sv`` line 510, ``table_held`` set instead of cleared by
   reset and flush (lane 1). A flush clears every valid bit of the pipeline
   and the output register, so in the next cycle the stage advances with no
   valid item in S1 or L1 and clears the flag before any table word is used.
@@ -360,7 +370,7 @@ Partition: 27 of 30 and 19 of 20 caught.
   that pattern, and no run of the bench reaches it. The search that found the pattern for mutant 28 met this one
   twice in about 6,900 half-iterations with skip patterns, in banks 0 and 6
   but never in banks 3, 7, 11 or 15, so no directed run for it is known.
-- 23: ``bank_fifo.sv`` line 163, the reset of ``merge_slots`` lost (bank 3).
+- 22: ``bank_fifo.sv`` line 163, the reset of ``merge_slots`` lost (bank 3).
   The register loads from the valid bits in every cycle, and the reset
   clears those, so it differs only in the first cycle of a reset, while the
   drain's write enable, whose reset is kept, is low.

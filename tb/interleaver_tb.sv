@@ -56,6 +56,7 @@ module interleaver_tb;
   localparam int PAUSE_STARVE = 4;
   localparam int PAUSE_SKIP = 5;
   localparam int STARVE_CYCLES = 150;
+  localparam int RESET_INTO_HALF = 100;
 
   // cfg_out_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -174,6 +175,12 @@ module interleaver_tb;
   bit last_word_moved;
   int last_word_cycle;
 
+  // A start can instead follow the lane_done of the running half-iteration by done_offset
+  // cycles. At 0 the start falls in the lane_done cycle itself, and its half-iteration opens
+  // only once that cycle's outputs have closed the one before.
+  int done_offset;
+  bit done_start_pending;
+
   // A start can be followed by a second pulse in the next cycle, which the block must ignore
   // because a start was taken in the cycle before it.
   bit second_armed;
@@ -248,6 +255,10 @@ module interleaver_tb;
   // probes driven around a reset
   bit probe_wr;
   bit probe_rd;
+
+  // The lanes can go on offering their next values in cycles c to c+3 of a reset, as a SISO
+  // lane that has not seen the reset would.
+  bit reset_offer;
 
   // lane_done expectation outside a half-iteration: 0 low, 1 high, 2 free
   int done_expect;
@@ -340,9 +351,12 @@ module interleaver_tb;
 
   // Reset windows, from rst_n low in cycle c to rst_n high again in cycle r. Outputs are not
   // judged in cycles c to c+2 while the two reset stages fill, and must be low from c+3 to
-  // r+1. Inputs taken in cycles c to c+2 are tolerated while rst_n is low, because a
-  // registered ready cannot fall sooner. Nothing may move from then until cycle r+1, since
-  // configuration words are taken from edge r+3 on.
+  // r+1. Configuration words taken in cycles c to c+2 are tolerated while rst_n is low,
+  // because a registered ready cannot fall sooner. Nothing may move from then until cycle
+  // r+1, since configuration words are taken from edge r+3 on.
+  // The lane write port closes a cycle sooner. Its registers are in reset from cycle c+2, so
+  // lane_wr_ready must be low from c+2 to r+1, and a write that moves in c or c+1 is dropped
+  // whatever the length of the pulse.
   function automatic bit reset_settling();
     return cycle >= rst_fall && cycle <= rst_fall + RESET_STAGES;
   endfunction
@@ -357,6 +371,14 @@ module interleaver_tb;
 
   function automatic bit reset_quiet();
     return cycle >= rst_fall + RESET_STAGES + 1 && (in_reset || cycle <= rst_rise + 1);
+  endfunction
+
+  function automatic bit writes_dropped();
+    return cycle >= rst_fall && cycle < rst_fall + RESET_STAGES;
+  endfunction
+
+  function automatic bit writes_closed();
+    return cycle >= rst_fall + RESET_STAGES && (in_reset || cycle <= rst_rise + 1);
   endfunction
 
   function automatic bit llr_checkable(input int c);
@@ -425,13 +447,14 @@ module interleaver_tb;
       end
     end
 
-    // The AGUs run ahead in the opposite direction after every half-iteration.
+    // The AGUs run ahead after every half-iteration, for LTE in the opposite direction and for
+    // HSPA+ in direction 0.
     half_predicted = !start_deferred && !config_pending && start_block == agu_block && start_dir == agu_dir;
     if (half_predicted)
       predicted_starts++;
     config_pending = 0;
     agu_block = start_block;
-    agu_dir = 1 - start_dir;
+    agu_dir = code_hspa ? 0 : 1 - start_dir;
     if (verbose)
       $display("NOTE cycle %0d: lane_start block %0d dir %0d K=%0d W=%0d", start_cycle, half_block, half_dir, half_k, half_w);
     half_run = 1;
@@ -473,6 +496,8 @@ module interleaver_tb;
     agu_block = -1;
     config_pending = 0;
     start_offset = -1;
+    done_offset = -1;
+    done_start_pending = 0;
     start_optional = 0;
     optional_pending = 0;
     second_armed = 0;
@@ -546,6 +571,10 @@ module interleaver_tb;
   // An offset of 0 puts the start in the cycle in which the last word moves. cfg_in_ready
   // already holds its value for this cycle, and the word is offered whenever ready is high.
   function automatic bit start_due();
+    if (done_offset == 0)
+      return half_run && half_done_cleared && lane_done;
+    if (done_offset > 0)
+      return !half_run && half_measured && cycle == half_done_cycle + done_offset;
     if (start_offset < 0)
       return 1;
     if (start_offset == 0)
@@ -593,6 +622,8 @@ module interleaver_tb;
       start_offset = -1;
       start_pulse_cycle = cycle;
       early_reads = 0;
+      if (done_offset >= 0 && rd_act && !reads_issued())
+        fail("lane_start while reads of the half-iteration before are still due");
       if (second_armed) begin
         second_armed = 0;
         second_next = 1;
@@ -605,9 +636,12 @@ module interleaver_tb;
         optional_cycle = cycle;
       end else if (start_ignored) begin
         ignored_starts++;
+      end else if (done_offset == 0) begin
+        done_start_pending = 1;
       end else begin
         begin_half(cycle);
       end
+      done_offset = -1;
     end
 
     // lane writes
@@ -616,6 +650,9 @@ module interleaver_tb;
       lane_wr_valid[i] = 0;
       if (probe_wr) begin
         lane_wr_valid[i] = 1;
+      end else if (reset_offer && cycle >= rst_fall && cycle <= rst_fall + RESET_STAGES + 1 && half_count[i] < half_share[i]) begin
+        lane_wr_valid[i] = 1;
+        lane_wr_value[8*i +: 8] = value_of(half_seed, i * half_w + half_count[i]);
       end else if (half_run && half_count[i] < half_share[i] && !lane_paused(i)) begin
         lane_wr_valid[i] = 1;
         lane_wr_value[8*i +: 8] = value_of(half_seed, i * half_w + half_count[i]);
@@ -748,9 +785,9 @@ module interleaver_tb;
     int latency;
 
     // quiet while in reset
+    if (writes_closed() && lane_wr_ready != 0)
+      fail($sformatf("lane_wr_ready=%h in cycle c+%0d of the reset from cycle %0d", lane_wr_ready, cycle - rst_fall, rst_fall));
     if (reset_quiet()) begin
-      if (lane_wr_ready != 0)
-        fail($sformatf("lane_wr_ready=%h during reset", lane_wr_ready));
       if (cfg_in_ready)
         fail("cfg_in_ready high during reset");
       if (cfg_out_valid)
@@ -811,15 +848,22 @@ module interleaver_tb;
       if (done_expect == 1 && !lane_done)
         fail("lane_done fell before the next lane_start");
     end
+    if (done_start_pending) begin
+      done_start_pending = 0;
+      begin_half(cycle);
+    end
 
     check_grants();
 
     // lane writes
-    if ((lane_wr_valid & lane_wr_ready) != 0 && reset_tolerated())
+    if ((lane_wr_valid & lane_wr_ready) != 0 && writes_dropped())
       $display("NOTE cycle %0d: writes %h accepted as reset began", cycle, lane_wr_valid & lane_wr_ready);
     for (int i = 0; i < 16; i++) begin
-      if (reset_tolerated())
+      if (writes_dropped() || writes_closed()) begin
+        if (lane_wr_valid[i] && lane_wr_ready[i] && reset_offer)
+          half_count[i]++;
         continue;
+      end
       handshake = lane_wr_valid[i] && lane_wr_ready[i];
       allowed = half_run && cycle > half_start && half_count[i] < half_share[i] && !probe_wr;
       if (half_run && half_predicted && half_share[i] > 0 && !ready_seen[i]) begin
@@ -1092,6 +1136,8 @@ module interleaver_tb;
     expect_packet(ST_CONFIG_DONE, header);
     if (!header[0])
       fail($sformatf("CONFIG_DONE %08h without the configured flag", header));
+    if (header[1] && !half_run)
+      fail($sformatf("CONFIG_DONE %08h busy with no half-iteration started", header));
     if (limit > 0 && rx_header_cycle - config_sent > limit)
       fail($sformatf("CONFIG_DONE %0d cycles after the CONFIG packet, limit %0d", rx_header_cycle - config_sent, limit));
   endtask
@@ -1122,6 +1168,13 @@ module interleaver_tb;
     rd_act = 0;
     wait_cycles(READ_LATENCY + 1);
   endtask
+
+  function automatic bit reads_issued();
+    for (int j = 0; j < 16; j++)
+      if (rd_ptr[j] < rd_len[j])
+        return 0;
+    return 1;
+  endfunction
 
   function automatic bit reads_drained();
     for (int j = 0; j < 16; j++)
@@ -1178,17 +1231,90 @@ module interleaver_tb;
   endtask
 
   // tests
+
+  // One CONFIG, then a half-iteration in each of the given directions. The first starts in
+  // the cycle after CONFIG DONE, and every later one offset cycles after the lane_done of the
+  // one before, where 0 is the lane_done cycle itself. Each half-iteration reads back the one
+  // before it, across the CONFIG too.
+  task automatic workload_chain(input int standard, input int k, input int dirs [$], input int offset, inout int worst);
+    string name;
+    int config_limit;
+    int previous;
+    int started;
+    int gap;
+    int length;
+    int t0;
+
+    name = (standard == STD_LTE) ? "LTE" : "HSPA+";
+    config_limit = (standard == STD_LTE) ? LTE_CONFIG_LIMIT : HSPA_CONFIG_LIMIT;
+    configure(standard, k, 0, config_limit);
+    previous = -1;
+    started = 0;
+    gap = 0;
+    for (int n = 0; n <= dirs.size(); n++) begin
+
+      // next start, queued while the half-iteration before it runs
+      if (n < dirs.size()) begin
+        start_block = 0;
+        start_dir = dirs[n];
+        start_pause = PAUSE_NONE;
+        start_reads = 1;
+        start_ignored = 0;
+        start_deferred = 0;
+        done_offset = (n == 0) ? -1 : offset;
+        start_req = 1;
+      end
+      t0 = cycle;
+      while ((n < dirs.size()) ? (start_req || done_start_pending) : half_run) begin
+        @(posedge clk);
+        if (cycle - t0 > HALF_TIMEOUT) begin
+          fail($sformatf("%s %0d half-iteration (dir %0d) from cycle %0d not done in %0d cycles", name, k, half_dir, half_start, HALF_TIMEOUT));
+          give_up();
+        end
+      end
+
+      // the half-iteration before it
+      if (n > 0) begin
+        length = half_done_cycle - started;
+        $display("NOTE half-iteration %s %0d previous %s direction %0d offset %0d cycles %0d", name, k, (previous < 0) ? "config" : $sformatf("%0d", previous), dirs[n - 1], gap, length);
+        if (length > worst)
+          worst = length;
+        previous = dirs[n - 1];
+      end
+
+      if (n < dirs.size()) begin
+        started = half_start;
+        gap = (n == 0) ? started - rx_header_cycle : started - half_done_cycle;
+        if (n > 0 && gap != offset)
+          fail($sformatf("lane_start %0d cycles after lane_done, meant %0d", gap, offset));
+      end
+    end
+    while (rd_act && !reads_drained())
+      @(posedge clk);
+    rd_act = 0;
+    wait_cycles(READ_LATENCY + 1);
+  endtask
+
+  // Every order of directions at both sizes: 0 and 1 as the first start after CONFIG, and
+  // each of 0-0, 0-1, 1-1 and 1-0 started in the lane_done cycle and one cycle after it. A
+  // last half-iteration reads back the one before.
+  // HSPA+ goes first, because a lane reads the share of the half-iteration before, and the
+  // 384 reads of an LTE 6144 share outlast an HSPA+ 5114 half-iteration.
   task automatic test_workload();
-    int worst;
-    configure(STD_LTE, 6144, 0, LTE_CONFIG_LIMIT);
-    check_block(0, PAUSE_NONE, worst);
-    lte_half_max = worst;
-    configure(STD_HSPA, 5114, 0, HSPA_CONFIG_LIMIT);
-    check_block(0, PAUSE_NONE, worst);
-    hspa_half_max = worst;
-    half_iteration(0, 1, PAUSE_NONE, 1);
-    if (half_measured && half_cycles > hspa_half_max)
-      hspa_half_max = half_cycles;
+    int previous;
+    int last_done;
+
+    workload_chain(STD_HSPA, 5114, '{0, 0, 1, 1, 0}, 0, hspa_half_max);
+    workload_chain(STD_HSPA, 5114, '{1, 1, 0, 0, 1}, 1, hspa_half_max);
+    workload_chain(STD_LTE, 6144, '{0, 0, 1, 1, 0}, 0, lte_half_max);
+    workload_chain(STD_LTE, 6144, '{1, 1, 0, 0, 1}, 1, lte_half_max);
+    previous = half_dir;
+    last_done = half_done_cycle;
+    half_iteration(0, 0, PAUSE_NONE, 1);
+    $display("NOTE half-iteration LTE 6144 previous %0d direction 0 offset %0d cycles %0d", previous, half_start - last_done, half_cycles);
+    if (half_cycles > lte_half_max)
+      lte_half_max = half_cycles;
+
     $display("FIGURE lte_half_cycles %0d", lte_half_max);
     $display("FIGURE hspa_half_cycles %0d", hspa_half_max);
     if (lte_half_max > LTE_HALF_LIMIT)
@@ -1355,6 +1481,8 @@ module interleaver_tb;
     end
     if (header[2] != mbist_faults)
       fail($sformatf("MBIST result header %08h, failing macro flag should be %0d", header, mbist_faults));
+    if (header[1:0] != 2'b00)
+      fail($sformatf("MBIST result header %08h, expected neither configured nor busy", header));
     if (payload.size() != MACROS)
       fail($sformatf("MBIST result has %0d words, expected %0d", payload.size(), MACROS));
     for (int m = 0; m < payload.size(); m++) begin
@@ -1609,8 +1737,8 @@ module interleaver_tb;
     run_mbist(1);
     out_ready_mode = READY_ALWAYS;
     status_query(header);
-    if (header[0])
-      fail($sformatf("status %08h: still configured after MBIST", header));
+    if (header[1:0] != 2'b00)
+      fail($sformatf("status %08h after MBIST, expected an idle block without tables", header));
 
     // status packets under fixed ready patterns
     status_stream();
@@ -1660,6 +1788,50 @@ module interleaver_tb;
     // the fault-free words still work
     configure(STD_LTE, 40);
     check_block(0, PAUSE_NONE, worst);
+  endtask
+
+  // A reset of the given length about RESET_INTO_HALF cycles into an LTE 6144 half-iteration,
+  // with every lane offering its next value in every cycle from c to c+3. The block is then
+  // configured again and a half-iteration is written and read back in full.
+  task automatic reset_in_traffic(input int length);
+    logic [31:0] header;
+    int written;
+    int moved;
+
+    start_block = 0;
+    start_dir = 1 - half_dir;
+    start_pause = PAUSE_NONE;
+    start_reads = 1;
+    start_ignored = 0;
+    start_req = 1;
+    while (start_req)
+      @(posedge clk);
+    while (cycle < half_start + RESET_INTO_HALF)
+      @(posedge clk);
+    if (!half_run || cycle - half_last_write > 2)
+      fail($sformatf("no lane writing in cycle %0d, so the reset meets no traffic", cycle));
+    written = 0;
+    for (int i = 0; i < 16; i++)
+      written += half_count[i];
+
+    reset_offer = 1;
+    reset_pulse(length);
+    while (in_reset || cycle <= rst_fall + RESET_STAGES + 1)
+      @(posedge clk);
+    reset_offer = 0;
+    moved = -written;
+    for (int i = 0; i < 16; i++)
+      moved += half_count[i];
+    if (rst_rise - rst_fall != length)
+      fail($sformatf("rst_n low for %0d cycles, meant %0d", rst_rise - rst_fall, length));
+    $display("NOTE %0d-cycle reset in cycle %0d, %0d cycles into the half-iteration: %0d writes moved from cycle c to c+3", length, rst_fall, rst_fall - half_start, moved);
+
+    status_query(header);
+    if (header[1:0] != 2'b00)
+      fail($sformatf("status %08h after a reset of %0d cycles in mid-traffic", header, length));
+    configure(STD_LTE, 6144);
+    half_iteration(0, 0, PAUSE_NONE, 1);
+    half_iteration(0, 1, PAUSE_NONE, 1);
   endtask
 
   task automatic test_reset();
@@ -1732,6 +1904,12 @@ module interleaver_tb;
       fail($sformatf("status %08h: a CONFIG cut by reset left the block configured", header));
     configure(STD_HSPA, 93);
     check_block(0, PAUSE_NONE, worst);
+
+    // resets of one, two and three cycles while every lane writes
+    configure(STD_LTE, 6144);
+    half_iteration(0, 0, PAUSE_NONE, 1);
+    for (int length = 1; length <= 3; length++)
+      reset_in_traffic(length);
   endtask
 
   task automatic test_small();
@@ -2185,8 +2363,8 @@ module interleaver_tb;
     if (mbist_first_valid <= half_done_cycle)
       fail("MBIST result came before lane_done");
     status_query(header);
-    if (header[0])
-      fail($sformatf("status %08h: configured after MBIST", header));
+    if (header[1:0] != 2'b00)
+      fail($sformatf("status %08h after MBIST, expected an idle block without tables", header));
     half_complete = 0;
     start_block = 0;
     start_dir = 0;
@@ -2263,6 +2441,8 @@ module interleaver_tb;
     start_reads = 0;
     start_deferred = 0;
     start_offset = -1;
+    done_offset = -1;
+    done_start_pending = 0;
     start_optional = 0;
     optional_pending = 0;
     optional_taken = 0;
@@ -2308,6 +2488,7 @@ module interleaver_tb;
     read_latency_max = 0;
     probe_wr = 0;
     probe_rd = 0;
+    reset_offer = 0;
     done_expect = 0;
     agu_block = -1;
     agu_dir = 0;
@@ -2369,6 +2550,8 @@ module interleaver_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
+    probe_wr = test_name == "reset";
+    probe_rd = test_name == "reset";
     rng = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     if (rng == 0)
       rng = 1;
