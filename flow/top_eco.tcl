@@ -16,21 +16,21 @@ set eco_setup_repair 0
 # the endpoint's hold is taken out again. Cells are tried from the smallest delay up.
 # The status builder's port registers caught cfg_out_ready 4.6 ps short of hold at FF
 # with 21.9 ps of setup at SS at their D pins (sign-off run signoff_tap_top).
-proc pad_hold_branches {hold_margin setup_margin} {
+proc pad_hold_branches {select_margin hold_margin setup_margin} {
   set masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set padded 0
   set refused 0
-  set paths [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin \
+  set paths [find_timing_paths -scenes fast -path_delay min -slack_max $select_margin \
                -group_path_count 5000 -endpoint_path_count 1]
   set ends {}
   foreach path $paths {
     lappend ends [get_full_name [get_property $path endpoint]]
   }
-  puts "hold endpoints within $hold_margin ps before branch delay cells: [llength $ends]"
+  puts "hold endpoints within $select_margin ps before branch delay cells: [llength $ends]"
   foreach end $ends {
     set end_pin [get_pins -quiet $end]
-    if {$end_pin eq "" || [get_property $end_pin slack_min] >= $hold_margin} {
+    if {$end_pin eq "" || [get_property $end_pin slack_min] >= $select_margin} {
       continue
     }
     set path [lindex [find_timing_paths -scenes fast -path_delay min -to $end_pin] 0]
@@ -102,8 +102,12 @@ proc pad_hold_branches {hold_margin setup_margin} {
   return $padded
 }
 
-# The branch cells aim at 20 ps of estimated hold: at 10 ps the cfg_out_ready class came
-# out at -3.7 ps extracted (run top_eight_chains).
+# Endpoints within 10 ps of hold get branch cells that aim at 20 ps of estimated hold: aimed
+# at 10 ps, the cfg_out_ready class came out at -3.7 ps extracted (run top_eight_chains).
+# The trial cells run with one thread. Selected within 20 ps, 373 endpoints' trials stopped
+# the timer in a threaded update (STA-2300, a vertex level behind the search's level).
 proc level_eco_repairs {} {
-  pad_hold_branches 20 20
+  set_thread_count 1
+  pad_hold_branches 10 20 20
+  set_thread_count $::env(FLOW_THREADS)
 }
