@@ -345,7 +345,7 @@ module mbist_seq
     else if (state == IDLE) begin
       busy <= start;
     end
-    else if (!(state inside {LEAD, TEST, DRAIN, SHIFT}) && capture_delay == '0) begin
+    else if (state != LEAD && state != TEST && state != DRAIN && state != SHIFT && capture_delay == '0) begin
       busy <= 1'b0;
     end
   end
