@@ -638,3 +638,23 @@ utilization. The record of each run is in the file named in the first column.
      - drc passes
      - 58,010 placed cells, 53.6%
      - ``8394ce6``
+   * - ``reset_close`` (partition)
+     - partition
+     - rebuilt from an empty folder on new RTL; sign-off in full, recorded; SIGNOFF PASS, 28 checks
+     - +0.4
+     - 0
+     - +0.9
+     - 0
+     - drc passes, 0 router violations
+     - 59,336 placed cells, 54.2%
+     - ``838d44a``
+   * - ``reset_close``
+     - top
+     - ECO (hold cells only) and GDS, sign-off in full, recorded; SIGNOFF FAIL (clocks), slack open
+     - -34.4
+     - -2,497
+     - +5.6
+     - 0
+     - drc passes, 0 router violations
+     - 30,398 placed cells, 74.4%
+     - ``838d44a``
