@@ -62,10 +62,9 @@ word 150, because up (r0, w1) finds the stuck-at-1 before up (r1, w0) reaches
 word 100. A write-mask bit stuck enabled shows only in the byte-mask test, so a
 bank with such a fault and a stuck bit reports the stuck bit's word.
 
-The result packet left 3,677 cycles after the MBIST word was accepted, against
+The result packet leaves 3,678 cycles after the MBIST word is accepted, against
 the specification's limit of 4,000, in bench ``test=mbist`` on the RTL and in
-every gate-level run below. These runs were made on a sequencer without the
-lead command, which adds one cycle to the count. The 3,584 operation cycles
+every gate-level run below. The 3,584 operation cycles
 take most of the time, and the rest is the commit, the lead command, the
 command and compare pipeline and the 72-cycle shift of the result chains.
 After MBIST the tables are invalid until the next CONFIG.
@@ -84,7 +83,7 @@ run past 4,000 cycles. The faults are options of the macro models: a bit that
 reads stuck in a range of words (``+stuckN``), and a write-mask bit stuck
 enabled in one word (``+maskN``, banks only).
 
-.. list-table:: Gate-level MBIST on the final netlists (seventh partition pass and the top routed on it, ``top_layers``; model built in 418 s)
+.. list-table:: Gate-level MBIST on the final netlists (run ``reset_close``; model built in 371 s)
    :header-rows: 1
    :widths: 18 42 25 15
 
@@ -95,32 +94,32 @@ enabled in one word (``+maskN``, banks only).
    * - clean
      - none
      - none
-     - 3,677
+     - 3,678
    * - bank_stuck
      - bank 6, bit 37 stuck at 1 in word 77
      - 14 at 77
-     - 3,677
+     - 3,678
    * - bank_mask_odd
      - bank 9, mask bit 13 (odd byte) in word 45
      - 21 at 45
-     - 3,677
+     - 3,678
    * - bank_mask_even
      - bank 3, mask bit 50 (even byte) in word 100
      - 7 at 100
-     - 3,677
+     - 3,678
    * - table_stuck
      - AGU table of lane 12, bit 20 stuck at 0 in words 200 to 210
      - 24 at 200
-     - 3,677
+     - 3,678
    * - top_table_stuck
      - top table of block 1, bit 5 stuck at 1 in word 255
      - 33 at 255
-     - 3,677
+     - 3,678
    * - several
      - seven macros at once, with two faults in the table of lane 7, and a
        stuck bit and a mask fault in bank 4
      - 4 at 0, 11 at 150, 12 at 90, 23 at 127, 27 at 0, 30 at 64, 32 at 128
-     - 3,677
+     - 3,678
 
 Every run read back exactly the expected result, and every macro without a
 fault passed. The self-test (``make check-mbist-gate-selftest``) expects word 78
@@ -129,8 +128,7 @@ in bank_stuck and fails there.
 The simulation is two-state and without delays, so it shows the function of
 the netlists and not their timing. The mbist and shift modes are timed in the
 sign-off runs of both levels and in the flat timing check, which ran in func,
-mbist and shift on the seventh pass and the top routed on it
-(``signoff_seventh_top``).
+mbist and shift on the databases of run ``reset_close``.
 
 Scan
 ----
@@ -143,13 +141,13 @@ partition's chains use its own scan ports, and the top connects chain i of
 partition p to its ports ``scan_in[16p+i]`` and ``scan_out[16p+i]`` through
 buffers only. The top's own chains use ports 64 to 71.
 
-.. list-table:: Scan chains as planned at synthesis
+.. list-table:: Scan chains of the final databases (run ``reset_close``, RTL of ``838d44a``)
    :header-rows: 1
    :widths: 20 12 28 15 25
 
    * - Level
      - Chains
-     - Planned length (flops)
+     - Length (flops)
      - Flops
      - Top ports
    * - each partition
@@ -168,70 +166,33 @@ buffers only. The top's own chains use ports 64 to 71.
      - 27,769
      -
 
-The planned lengths are the stitch's equal cut of each level's synthesized
-flops (commit ``0cae4d0`` for the top), not traced chains. No chain report or
-shift simulation has been run on a database with eight top chains.
-
-The gate-level MBIST runs and the chain report below were made on the final
-databases of the seventh partition pass and of the top routed on it (runs
-``signoff_seventh`` and ``top_layers``, commit ``7ebfcee`` of the flow), with
-16 chains a partition and seven in the top, 71 in all.
-
-.. list-table:: Scan chains of the final databases with seven top chains (run ``scan_report``)
-   :header-rows: 1
-   :widths: 20 12 28 15 25
-
-   * - Level
-     - Chains
-     - Length (flops)
-     - Flops
-     - Top ports
-   * - each partition
-     - 16
-     - 388 and 389
-     - 6,222
-     - 16p to 16p+15
-   * - top strip
-     - 7
-     - 374 (chains 64 to 69), 375 (70)
-     - 2,619
-     - 64 to 70
-   * - block
-     - 71
-     - 374 to 389
-     - 27,507
-     -
-
 .. list-table:: Scan limits
    :header-rows: 1
 
    * - Limit
-     - Planned, 72 chains
-     - Measured, 71 chains (``scan_report``)
+     - Measured (``reset_close``)
    * - At most 400 flops a chain
-     - 389
      - 389
    * - Lengths within 10% of each other
      - 360 to 389, the longest 8.1% over the shortest
-     - 374 to 389, the longest 4.0% over the shortest
    * - Each chain within one partition or the top
-     - by construction, since the stitch cuts each level's flops separately
-     - All 71 chains, traced pin to pin through the final databases
+     - All 72 chains, traced pin to pin through the final databases
 
 ``make check-scan-report`` (``checks/scan_report.py``) traces every chain from
 its ``scan_in`` port to its ``scan_out`` port through the final databases,
 checks these limits, and compares the chains with the flow's own chain
 reports, which agree. It also lists the sequential cells that are on no chain:
-the clock gates (250 in each partition and 97 in the top) and the SRAM macros.
+the clock gates (250 in each partition and 65 in the top, run ``reset_close``)
+and the SRAM macros.
 No other sequential cell is off the chains.
 
 The shift itself is simulated by ``make check-scan`` (``checks/scan_shift.py``)
 in Icarus with the kit's cell models: a random bit stream goes into every chain
-for 493 cycles, and each ``scan_out`` must give it back after exactly the
+for 485 cycles, and each ``scan_out`` must give it back after exactly the
 chain's length, inverted for an odd length because the scan flops have only a
-QN output. On the final netlists all 16 chains of the partition and all 71
-chains of the top with its partitions shift at their lengths (the seventh
-partition pass and the top routed on it, ``top_layers``).
+QN output. On the final netlists of run ``reset_close`` all 16 chains of the
+partition and all 72 chains of the top with its partitions shift at their
+lengths.
 
 Test mode
 ~~~~~~~~~
