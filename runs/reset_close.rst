@@ -183,7 +183,11 @@ gatesim among them). Two checks miss:
   tree needs a new route, ECO and sign-off of the top.
 
 Both misses now stand in ``signoff/pending`` by item name, each with its
-figure; the earlier row that covered every slack item of the top is gone.
+figure; the earlier row that covered every slack item of the top is gone. A
+run of the two checks alone on the same layout with those rows (``signoff run
+signoff/interleaver_top.toml --only slack,clocks -j 6``) ends with both OPEN,
+52 of 54 and 13 of 15 items passing, so with every other check passing the
+top reads SIGNOFF OPEN.
 
 The project's own checks (``make -k checks``) on both final databases:
 
