@@ -240,7 +240,8 @@ Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more
 in control logic at each level, and the bars are 26 and 14 caught. The draws
 below are the default ones, run on the RTL of ``838d44a`` with the bench that
 follows it, before that bench's MBIST header checks were added
-(``signoff --only lock,design,bench,coverage,mutants``). Both levels pass. Each survivor
+(``signoff --only lock,design,bench,coverage,mutants``), and again by CI on
+``e0c8902``. Both levels pass in both. Each survivor
 is given with the reason that no test catches it. No reason has been proved,
 so every one of them rests on reasoning from the RTL, and where a run
 supports it, that run is named.
@@ -263,9 +264,11 @@ before), bit 7 of the merged byte of slot 20 in byte lane 5 stuck at 0
 from a search of random skip patterns over HSPA+ sizes, with a monitor of
 the buffers on the RTL.
 
-Top: 26 of 30 and 17 of 20 caught.
+Top: 26 of 30 and 17 of 20 caught on ``838d44a``, and 27 of 30 and 17 of 20
+on ``e0c8902``, whose rewritten busy clear changes that expression's draw and
+leaves survivor 10 out.
 
-- 10: ``mbist_seq.sv`` line 348, the state term of the busy flag's clear
+- 10 (``838d44a`` only): ``mbist_seq.sv`` line 348, the state term of the busy flag's clear
   stuck at 1, so the flag clears one cycle late after each MBIST. In that
   cycle the decoder is still waiting for the sequencer's done, and no status
   header is formed until two cycles later, so no port differs. All twelve
@@ -331,7 +334,7 @@ Partition: 27 of 30 and 19 of 20 caught.
   that pattern, and no run of the bench reaches it. The search that found the pattern for mutant 28 met this one
   twice in about 6,900 half-iterations with skip patterns, in banks 0 and 6
   but never in banks 3, 7, 11 or 15, so no directed run for it is known.
-- 22: ``bank_fifo.sv`` line 163, the reset of ``merge_slots`` lost (bank 3).
+- 22 (23 in the runs with ``--only``): ``bank_fifo.sv`` line 163, the reset of ``merge_slots`` lost (bank 3).
   The register loads from the valid bits in every cycle, and the reset
   clears those, so it differs only in the first cycle of a reset, while the
   drain's write enable, whose reset is kept, is low.

@@ -50,7 +50,7 @@ figure, with the run that gave it.
 | write to bank buffer | 6 edges | 6 | `checks/write_latency.py`, `b452387` |
 | MBIST, 34 macros in parallel | 4,000 cycles | 3,678 (RTL and at gate level on the final netlists, 7 of 7 fault runs as expected) | bench `test=mbist`, `3f22bd6`; `checks/gate_mbist.py` on the databases of `runs/reset_close.rst` |
 | bench coverage | 90% lines and branches | passes at both levels | `signoff --only coverage`, `runs/reset_close.rst` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20, partition 27 of 30 and 19 of 20 (draws on the RTL of `838d44a`) | `signoff --only mutants` (`doc/test.rst`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20 on `e0c8902` (26 of 30 on `838d44a`), partition 27 of 30 and 19 of 20 | `signoff --only mutants`, CI on `e0c8902` (`doc/test.rst`) |
 | partition placed slack, SS, scan, gates, 5% OCV, 30 ps | within 50 ps of 1.0 ns | +11.1 ps | `runs/reset_close.rst`, `838d44a` |
 | partition routed, extracted, sign-off | 0 ps setup and hold | setup +0.4 ps, hold +0.9 ps (every mode and corner) | `runs/reset_close.rst`, `838d44a` |
 | top, global route on the routed partition's views | 0 ps setup and hold | -46.3 ps setup, +4.6 ps hold (tree stage +10.2 ps, +5.0 ps) | `runs/reset_close.rst`, `838d44a` |
@@ -175,18 +175,15 @@ What is open, in the order it will be worked:
   consecutive cycles) pass on the frozen RTL too, since its top already sent
   the partitions the qualified start. The registered start enable now makes
   every level judge a start by the same level.
-- **CI time.** CI passed in about 26 minutes from a clean checkout with an
-  empty HOME on an otherwise idle machine (commit `480e24a`), in 29 to 40
-  minutes beside flow and sign-off runs, and in 46 minutes on `af2def6` beside
-  the top's ECO and its sign-off, and in 40 minutes on `24fd907` beside a
-  top sign-off, and in 47 minutes on `e74c4d1` beside two top flows; the aim
-  is 20.
+- **CI time.** CI passed from a clean checkout with an empty HOME in 36 min 40 s
+  on `3f22bd6` and in 34 min on `e0c8902`, each beside flow or sign-off runs;
+  the aim is 20.
 - **`make signoff` end to end** ran in one call from an empty build on
   `dee6800` in 3 h 16 min (`runs/make_signoff_dee6800.rst`). Not run on the
   current commit; both levels of `runs/reset_close.rst` were built by `make`
   from an empty build folder, the partition in one call and the top in two
   (its first ECO stopped, see above).
 - **Mutant survivors** of the default draws are listed in `doc/test.rst`
-  (Mutant survivors), each with its reason: top 26 of 30 and 17 of 20,
-  partition 27 of 30 and 19 of 20 on the RTL of `838d44a`. None of the reasons
+  (Mutant survivors), each with its reason: top 27 of 30 and 17 of 20,
+  partition 27 of 30 and 19 of 20 on `e0c8902`. None of the reasons
   is proved.
